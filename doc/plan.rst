@@ -207,9 +207,9 @@ Processing order
 We filter the tile column's superblocks in arrival order. While superblock
 (k, x) arrives, the block outputs its region (interface.rst, Output order):
 luma rows -3 to 60 and columns -3 to 60, chroma rows -2 to 29 and columns -2
-to 29, local to the superblock, with the first row and column clipped to the
-tile and the aprons added at the tile's right edge and in its last
-superblock row. A luma region is one luma stripe, and a chroma region one
+to 29, local to the superblock. The first superblock row starts at row 0,
+columns left of the tile are output with their mask bits clear, and the
+aprons are added at the tile's right edge and in its last superblock row. A luma region is one luma stripe, and a chroma region one
 chroma stripe.
 
 The region of superblock (k, x) needs:
