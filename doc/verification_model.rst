@@ -163,7 +163,7 @@ below.
      - mode ``(x + 2k + plane) mod 3`` in the order off, classified,
        nonseparable, so that neighbours differ in every direction
    * - ``taps``
-     - 128 x 128
+     - 256 x 256
      - 0
      - nonseparable only, flat 512 with one impulse of 64 to 200 either way
        in every 8 x 8 block, one non-zero coefficient a unit
@@ -192,12 +192,12 @@ Note the following about single cases:
   filtered as off (wb.hex shows mode 0) and leaves ``PRM_MODE`` set at the
   end of the case. The reserved bits 127:121 of every word of this case are
   random. No other case sends mode 3 or a wrong plane field.
-* In ``taps`` the non-zero coefficient of the luma units of superblocks 0 to
-  3 is coefficient 0, 4, 8 and 12, of the Cb units 7, 8, 9 and 10 and of the
-  Cr units 11, 12, 6 and 1. All six luma taps of chroma and both centre
-  coefficients are covered, and the units with a centre coefficient return
-  their input. Four superblocks cannot hold all 13 coefficients of each
-  plane.
+* In ``taps`` the non-zero coefficient of the unit of superblock n is
+  coefficient ``n mod 13`` in luma, ``(n+5) mod 13`` in Cb and
+  ``(n+9) mod 13`` in Cr. The sixteen superblocks therefore cover all 13
+  coefficients of every plane, the six luma taps of chroma and both centre
+  coefficients among them, and the units with a centre coefficient return
+  their input.
 * ``bank_b`` reloads every entry of QSET 2, so it can follow ``bank_a``
   without a reset, and its outputs differ from those of ``bank_a`` only
   through the banks.

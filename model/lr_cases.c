@@ -394,9 +394,7 @@ static void build_units(struct case_data *data)
 /* One non-zero coefficient a unit on a flat picture with impulses. */
 static void build_taps(struct case_data *data)
 {
-    static const int luma_taps[4] = {0, 4, 8, 12};
-    static const int cb_taps[4] = {7, 8, 9, 10};
-    static const int cr_taps[4] = {11, 12, 6, 1};
+    static const int plane_offset[3] = {0, 5, 9};
     static const int weights[8] = {64, -64, 96, -96, 32, -128, 48, 127};
     struct lr_tile *tile = &data->tile;
 
@@ -418,14 +416,13 @@ static void build_taps(struct case_data *data)
     }
 
     for (int n = 0; n < units_of(data); n++) {
-        const int *taps[3] = {luma_taps, cb_taps, cr_taps};
         for (int plane = LR_Y; plane <= LR_CR; plane++) {
             struct lr_unit *unit = unit_of(data, n, plane);
             unit->mode = LR_NONSEPARABLE;
             unit->plane = plane;
             unit->reserved = 0;
             memset(unit->coeff, 0, sizeof unit->coeff);
-            unit->coeff[taps[plane][n % 4]] = weights[(3 * n + plane) % 8];
+            unit->coeff[(n + plane_offset[plane]) % LR_TAPS] = weights[(3 * n + plane) % 8];
         }
     }
     common_bank(data);
@@ -496,7 +493,7 @@ static const struct case_spec cases[] = {
     {"edge60", 136, 124, 2, 3, build_mixed},
     {"edge62", 120, 190, 3, 4, build_mixed},
     {"units", 192, 128, 2, 5, build_units},
-    {"taps", 128, 128, 0, 6, build_taps},
+    {"taps", 256, 256, 0, 6, build_taps},
     {"rows3", 128, 192, 3, 7, build_rows3},
     {"small", 64, 64, 1, 8, build_small},
     {"bank_a", 64, 128, 2, 9, build_bank_a},
