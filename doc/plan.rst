@@ -258,7 +258,7 @@ Units
      - Laplacians, sums, class
    * - coefficient select
      - ``lr_coeff_select``
-     - banks, bank address, unit coefficient registers, mode mux, the 117-bit
+     - banks, bank address, unit coefficient registers, mode mux, the
        coefficient register of each lane
    * - lanes
      - ``lr_lane`` (LANES copies), ``lr_filter``
@@ -315,6 +315,12 @@ every mode, so the sideband is a plain delay line.
        products with the rounding constant, carry-propagate add, round and
        clip into the output register
      -
+
+The coefficient register of stage 4 holds the twelve coefficients that
+multiply, 108 bits in multiplier order. The centre coefficient has no effect,
+so it is not kept. The classifier's stages are gated whenever the window in
+them is not from a classified unit, and the multiplier stages whenever it is
+from an off unit or no window is there.
 
 Pipeline registers are named by stage (``s<N>_*``). The bank's own input
 latch takes the address at the end of stage 3, so stage 3 ends at the SRAM
