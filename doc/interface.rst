@@ -276,14 +276,16 @@ APB
    * - ``apb_pready``
      - out
      - 1
-     - always 1: every access takes two ``pclk`` cycles
+     - low while the APB side is in reset, else 1: an access takes two
+       ``pclk`` cycles
    * - ``apb_pslverr``
      - out
      - 1
      - error response, valid in the access phase
 
 An access that ends with ``apb_pslverr`` has no effect. Unmapped addresses read
-0 and end with ``apb_pslverr``.
+0 and end with ``apb_pslverr``. Writes to read-only registers and fields are
+ignored and end normally.
 
 Registers
 ~~~~~~~~~
@@ -389,9 +391,12 @@ Resets alone and together
 * ``rst_n`` alone clears the main domain: the tile in flight, the parameter
   FIFO, the committed configuration and the main-domain error bits are lost.
   The coefficient banks and the APB registers keep their contents. A commit
-  or bank load that is pending when ``rst_n`` falls is aborted and sets
-  ``COMMIT_ABORT`` or ``BANK_ABORT``. A bank load is either applied whole or
-  not at all. Software must commit again before the next tile.
+  or bank load that is still pending when the APB side sees the main domain
+  in reset is dropped and sets ``COMMIT_ABORT`` or ``BANK_ABORT``. The main
+  domain may have taken it just before, so after ``BANK_ABORT`` the entry
+  holds either its old or its new contents, whole, never a mix. Software must
+  commit again before the next tile. ``ACTIVE_CFG`` and ``SB_DONE`` read 0
+  while ``MAIN_RESET`` is 1.
 * ``presetn`` alone clears the APB registers, so ``RUN`` becomes 0, and the
   main domain finishes its tile in flight and then stops its datapath clock.
   A commit or bank load whose request the main domain had not yet applied is
@@ -400,8 +405,11 @@ Resets alone and together
   committed configuration is kept.
 * Both resets together clear both domains as above.
 * The first access after a reset ends may come in the first cycle of its
-  clock: an APB access in the first ``pclk`` cycle after ``presetn`` rises is
-  answered normally. The main domain's ports stay not ready until a commit.
+  clock. The APB side leaves reset five ``pclk`` edges after ``presetn``
+  rises (two synchronizer stages and three tree levels), and holds
+  ``apb_pready`` low until then, so an access started in the first ``pclk``
+  cycle after ``presetn`` rises is answered normally after up to five wait
+  states. The main domain's ports stay not ready until a commit.
 
 Test ports
 ----------
