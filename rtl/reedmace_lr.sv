@@ -165,6 +165,18 @@ module reedmace_lr #(
   assign stream_open = root_enable & port_enable & main_rst_sync_n;
   assign writeback_open = root_enable & main_rst_sync_n;
 
+  // The units see a handshake only where the port shows one, so valid and
+  // ready are gated on both sides
+  logic open_cdef_valid;
+  logic open_bnd_valid;
+  logic open_prm_valid;
+  logic open_wb_ready;
+
+  assign open_cdef_valid = cdef_valid & stream_open;
+  assign open_bnd_valid = bnd_valid & stream_open;
+  assign open_prm_valid = prm_valid & stream_open;
+  assign open_wb_ready = wb_ready & writeback_open;
+
   // PARAMETER PORT
   logic         par_valid;
   logic [118:0] par_y;
@@ -177,7 +189,7 @@ module reedmace_lr #(
     .clk           (datapath_clk),
     .rst_n         (rst_tree_main_3),
     .test_en       (test_en),
-    .prm_valid     (prm_valid),
+    .prm_valid     (open_prm_valid),
     .prm_data      (prm_data),
     .prm_ready     (param_ready),
     .par_valid     (par_valid),
@@ -212,11 +224,11 @@ module reedmace_lr #(
     .clk           (datapath_clk),
     .rst_n         (rst_tree_main_3),
     .test_en       (test_en),
-    .cdef_valid    (cdef_valid),
+    .cdef_valid    (open_cdef_valid),
     .cdef_ready    (window_cdef_ready),
     .cdef_data     (cdef_data),
     .cdef_last     (cdef_last),
-    .bnd_valid     (bnd_valid),
+    .bnd_valid     (open_bnd_valid),
     .bnd_ready     (window_bnd_ready),
     .bnd_data      (bnd_data),
     .bnd_last      (bnd_last),
@@ -309,7 +321,7 @@ module reedmace_lr #(
     .wb_mask       (wb_mask),
     .wb_eol        (wb_eol),
     .wb_last       (wb_last),
-    .wb_ready      (wb_ready),
+    .wb_ready      (open_wb_ready),
     .credit_return (credit_return),
     .sb_done       (sb_done)
   );

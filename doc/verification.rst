@@ -1,0 +1,354 @@
+Reedmace-LR verification
+========================
+
+The testbench ``reedmace_lr_tb`` (``tb/reedmace_lr_tb.sv``) drives ``reedmace_lr``
+through its ports alone and checks every output against the reference model's
+test cases in ``tests/cases/``. The block stands once, as ``dut``, with its
+default parameters. We never look inside it, and the bench writes no files and
+uses no DPI. Each run is chosen by plusargs and ends with ``BENCH PASS`` or
+``BENCH FAIL: N errors`` as its last line.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (0.68 ns in sign-off) and
+``pclk`` at 10 ns. The ``pclk`` phase starts at 3.141 ns plus 20 ps times
+``(7 * seed) % 17``, so its edges drift against ``clk`` through 17 phases and
+never fall on a ``clk`` edge. Both resets are low from time zero, for about
+110 ns, with both clocks running.
+
+Three drivers feed the ``cdef``, ``bnd`` and ``prm`` streams from the case
+files. Each drives on the falling edge of ``clk``, holds valid and data until
+the transfer and, unless a run asks for gaps, keeps valid high whenever data
+remain. A run posts whole tiles. Each stream then walks its own file, wrapping
+at the end of a tile, so tiles can follow each other without gaps. The
+``wb_ready`` driver is high, held low, or random with long stalls.
+
+The output checker looks at every writeback transfer, in order, against
+``wb.hex``. It compares ``wb_plane``, ``wb_mask``, ``wb_eol`` and ``wb_last``
+and every sample whose mask bit is set. The first mismatches are printed with
+the transfer index, plane, row and column, the expected value and the value
+seen. ``+shown=N`` prints more of them.
+
+APB accesses go through one process that drives setup on a falling edge of
+``pclk`` and takes the access phase at the next rising edge. Back-to-back
+accesses take two cycles. The process waits for ``apb_pready`` when it is low,
+so that a fault there does not spoil the rest of the run, and the fault is
+reported by its own check. Every access states whether ``apb_pslverr`` is
+expected, and the first access after a reset can start in the first ``pclk``
+cycle. ``+trace`` prints every access and every parameter transfer.
+
+Case files
+~~~~~~~~~~
+
+Before a case is used we rebuild its geometry from ``W`` and ``H`` following
+interface.rst: superblock count, CDEF and boundary transfer counts and the
+position of every ``cdef_last`` and ``bnd_last``, and for every output transfer
+its plane, row, first column, mask, ``wb_eol`` and ``wb_last``. A case whose
+counts disagree stops the run. A case whose ``wb.hex`` sideband or mode field
+disagrees is an error. The same geometry checks every output transfer of the
+design, so masks are checked against interface.rst as well as against the case.
+Flags and parameter fields that the case itself sets wrong give the ERROR bits
+we expect after its tile (the ``units`` case sends a reserved mode 3, for
+example).
+
+Bench model
+~~~~~~~~~~~
+
+The reset sweeps need tiles that are shorter than any case, so the bench has its
+own model of the arithmetic in plan.rst for superblock (0, 0) of a tile one
+superblock wide. Every window there lies in stripe 0, and the fetch rule reduces
+to clamping at the picture edges. The model covers the classifier, the bank
+entry ``64 x QSET + class`` of each lane, the twelve pair differences in luma,
+the six chroma pairs and the six luma taps of chroma with ``w[m+1]``, rounding
+and clipping.
+
+We check the model before it is trusted. The resets run compares it with
+``small`` and the bankload run with ``bank_a`` over the rows whose windows stay
+in stripe 0 (luma rows up to 57, chroma rows up to 27), 1490 transfers each.
+Both agree on every sample. The model also agreed with the reference model's
+library on all 128 transfers of the short tile below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - plusargs
+     - checks
+   * - workload
+     - ``+test=workload +case=workload``
+     - The 4 x 2 tile with mixed modes, input never starved and output never
+       stalled. Every output and the latency of every output completed by a
+       CDEF transfer. The throughput figures.
+   * - edges
+     - ``+test=edges +case=edge32``, ``edge60``, ``edge62``
+     - Partial superblocks at the right and bottom edges, and three
+       superblock rows with aprons in ``edge62``.
+   * - units
+     - ``+test=units +case=units``
+     - Neighbouring units in different modes over two superblock rows.
+   * - taps
+     - ``+test=taps +case=taps``
+     - Nonseparable units with one non-zero coefficient each, every tap and
+       every luma tap of chroma.
+   * - rows3
+     - ``+test=rows3 +case=rows3``
+     - Texture in local rows 59 to 63 and luma taps of chroma across the
+       stripe edge, where pre-CDEF and CDEF rows differ.
+   * - stalls
+     - ``+test=stalls +case=edge60 +seed=3``
+     - Random gaps on all three input streams (30 to 40% of cycles, and
+       bursts of 20 to 320 cycles) and random ``wb_ready`` back-pressure with
+       stalls of 50 to 650 cycles. The output must not change.
+   * - bankload
+     - ``+test=bankload``
+     - ``bank_a``, then a reload from ``bank_b`` and its tile. A bank load
+       requested while the ``bank_a`` tile is in flight must stay pending
+       (``BANK_CTRL.START`` and ``STATUS.BANK_PENDING`` read 1, writes to the
+       bank registers end with PSLVERR and change nothing) until the tile
+       ends, and the tile must still match ``bank_a``. We pick the ``bank_b``
+       line whose entry the first superblock of ``bank_a`` uses most.
+   * - resets
+     - ``+test=resets +case=small``
+     - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
+       while idle (review finding R8), both together, and the sweeps below.
+   * - errors
+     - ``+test=errors +case=small``
+     - Register map, out-of-range geometry, a commit while a tile is in
+       flight, and the four stream errors.
+   * - idle
+     - ``+test=idle +case=small``
+     - A tile, a 10 us idle stretch with RUN = 0, then a tile again.
+
+Every run also reads STATUS, ERROR and SB_DONE after each tile, and STATUS
+during the tile (ACTIVE and TILE_BUSY).
+
+Resets run
+~~~~~~~~~~
+
+The first part uses ``small``.
+
+* rst_n in mid-traffic: the tile in flight is dropped. We commit as early as
+  the block allows. The first write of ``CTRL.COMMIT`` starts in the first
+  ``pclk`` cycle after rst_n rises and is repeated while it ends with PSLVERR.
+  PSLVERR is accepted only within 50 ns of the release (the main domain's reset
+  release plus three ``pclk`` cycles of STATUS lag). The stream drivers restart
+  at the release, so the first CDEF transfer comes as soon as the block takes
+  it. The whole tile is then checked, and WIDTH, HEIGHT and QSET must have
+  kept their values.
+* presetn in mid-traffic: the tile in flight must finish and match. The APB
+  registers read their reset values, ACTIVE_CFG keeps the committed
+  configuration, and ACTIVE falls once the tile is done. Setting RUN again
+  without a commit must run the next tile. The first access after the release
+  is a read of ID in the first ``pclk`` cycle.
+* A longer rst_n, during which STATUS.MAIN_RESET must read 1, writes of
+  ``CTRL.COMMIT`` and ``BANK_CTRL.START`` must end with PSLVERR and have no
+  effect, and ACTIVE_CFG must read 0.
+* R8: rst_n after ``wb_ready`` has been low for 400 cycles, with the output
+  FIFO full and the inputs stopped. ``wb_ready`` stays low for 300 cycles
+  after the next commit, and then the whole superblock is checked.
+* R8: rst_n while idle (RUN = 0, ACTIVE read as 0), then a commit and a full
+  superblock.
+* Both resets in mid-traffic, with the first access after presetn a write of
+  WIDTH.
+
+Before the rst_n and idle resets the parameter driver offers words for a tile
+that is never sent (nonseparable, random coefficients). Words that the block
+takes ahead and then keeps through the reset would change the next tile.
+
+The sweeps use a short tile, W 16 and H 16, classified in every plane, with a
+flat picture plus noise of up to 4. We load every bank entry it uses for two
+quantizer sets that ``small`` does not use. For the bank-load sweeps we pick
+the class that all four lanes use most (every lane uses it at least 12 times
+with the present picture). Its entry is loaded, in all lanes at once, with
+one of two values in turn, and the bench model predicts the tile for each
+value. For the commit sweeps the two outcomes are the two quantizer sets. We
+check beforehand that each lane tells the two outcomes apart.
+
+We first measure how long the request reads pending with no tile in flight
+(4 ``pclk`` cycles on the present design). Then each sweep starts the resets
+at 1.37 ns and 6.21 ns after every ``pclk`` edge from the one that completes the
+request until 3 cycles after the measured time. The pulses have exactly the
+minimum length, ``max(64 clk, 4 pclk)`` = 43.52 ns for rst_n and 40 ns for
+presetn. The short tile then tells which value or configuration stands, and we
+require:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - outcome
+   * - rst_n, bank load
+     - The entry is wholly old or wholly new in every lane. An untouched entry
+       has BANK_ABORT set, and so does every pulse in the first ``pclk``
+       cycle, while the request is pending for certain. BANK_CUT stays 0.
+   * - presetn, bank load
+     - The entry is wholly old or new, and BANK_CUT is set exactly when it
+       is untouched. ERROR reads 0. A later completed load clears BANK_CUT.
+   * - both, bank load
+     - The entry is wholly old or new, and the block works afterwards.
+   * - rst_n, commit
+     - COMMIT_ABORT is set for a pulse in the first ``pclk`` cycle. The
+       recommit runs the tile with the new configuration.
+   * - presetn, commit
+     - ACTIVE_CFG shows the old or the new configuration, the tile runs as
+       ACTIVE_CFG says, and ERROR reads 0.
+   * - both, commit
+     - The block works after a fresh configuration and commit.
+
+In every sweep, once a request has stood at some offset it must stand at
+every offset 10 ns or more later. Once an abort flag has been clear it must
+stay clear from 10 ns later on. The 10 ns allows for one ``pclk`` cycle of
+jitter in the crossings. Two cycles or more after the measured pending time
+the request must have been applied and not aborted. After each experiment
+STATUS must show no tile in flight and nothing pending, and the abort bits are
+cleared by writing 1.
+
+Errors run
+~~~~~~~~~~
+
+* Reset values of every register, unmapped addresses (0x028, 0x02C, 0x044,
+  0x048, 0x100, 0x800, 0xFFC) reading 0 with PSLVERR, address bits 1:0
+  ignored, and read-back of every RW field.
+* Six out-of-range geometries (W 8, 20 and 2056, H 15, 0 and 8192, which
+  HEIGHT takes as 0) are committed with the tile's data offered. ACTIVE_CFG
+  must show them and every ready must stay low. Then a valid commit runs the
+  tile.
+* A commit with another QSET requested while a tile is in flight. CTRL.COMMIT
+  and STATUS.COMMIT_PENDING read 1, and writes to WIDTH, HEIGHT, QSET and CTRL
+  end with PSLVERR and change nothing. The tile must still match the old
+  QSET. After it ends the commit is applied and SB_DONE reads 0.
+* One tile each with ``cdef_last`` moved from the last transfer to one a third
+  of the way in, ``bnd_last`` missing, the Cb word's plane field set to 2, and
+  mode 3 on the Cr unit, which is off in ``small``. A fifth tile has all four.
+  The output must equal ``wb.hex``, ERROR must show exactly the expected bits,
+  and the commit after it must clear them and SB_DONE.
+
+Idle run
+~~~~~~~~
+
+RUN is written 0 while the first tile is in flight, and the next tile's
+parameter words are offered already. The tile must finish, and then ACTIVE and
+TILE_BUSY must fall. The second tile's data are then offered on all streams for
+10 us with both clocks running and no APB access. No transfer may happen, every
+ready and ``wb_valid`` must stay low, and STATUS must still show the block
+inactive at the end. RUN = 1 then runs the second tile. The stretch is printed
+as ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` for an idle power window.
+
+Interface rules
+---------------
+
+Concurrent assertions hold in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - window
+   * - ``cdef_ready``, ``bnd_ready``, ``prm_ready`` and ``wb_valid`` are 0
+     - from 16 ``clk`` cycles after rst_n falls until the edge that completes
+       a commit write with W and H in range, and from 200 cycles after an
+       out-of-range commit
+   * - no transfer on any stream and ``wb_valid`` low
+     - RUN = 0 for more than 60 ns and no tile in flight
+   * - every ready low
+     - as above, from 16 cycles after the last tile ended
+   * - ``wb_valid``, ``wb_data`` (all 40 bits) and the sideband held until
+     the transfer
+     - rst_n high
+   * - readies, ``wb_valid`` and, with ``wb_valid``, the sideband known
+     - after the first reset has acted
+   * - ``apb_pready`` is 1
+     - every ``pclk`` edge with presetn high
+
+A tile is in flight, for these checks, from its first CDEF transfer to its
+last writeback transfer. PSLVERR is checked on every access against the
+expectation that the run states.
+
+Latency and throughput
+----------------------
+
+A counter of ``clk`` rising edges stamps every CDEF transfer. For every output
+whose ``cdef_index`` is not FFFFFF we take the cycles from that CDEF transfer
+to the output's transfer and subtract 3. The result must be 7 for every output
+of every mode. We check this in every run that keeps ``wb_ready`` high through
+the tile, and the workload run prints the value together with the count and
+range per mode. On the present design all 11,328 timed outputs of the workload
+give 7.
+
+``sb_cycles`` is the number of cycles from the first CDEF transfer to the last
+writeback transfer, divided by the superblock count and rounded. ``sb_cycles_max``
+is the longest span between consecutive ``wb_last`` transfers, the first taken
+from the first CDEF transfer. Both come from the workload run, whose inputs are
+never starved and whose output is never stalled. The budget of 1,689 cycles is
+a goal for sign-off, which the bench prints but does not enforce.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value on the present design
+   * - ``sb_cycles``
+     - workload
+     - 1637
+   * - ``sb_cycles_max``
+     - workload
+     - 1793
+   * - ``lanes``
+     - workload
+     - 4
+   * - ``latency``
+     - workload
+     - 7
+   * - ``tile_start_ns``, ``tile_end_ns``
+     - workload
+     - 11518, 20425 (a power window without the bank loads)
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - idle
+     - 12953, 22953
+
+Building and running
+--------------------
+
+``tb/bench.mk`` is included by the top-level Makefile. ``make bench`` builds
+the bench with Verilator (two build jobs) into ``build/bench/obj`` and runs all
+twelve runs with ``+period_ns=0.68``, with one log per run in ``build/bench/``.
+``make bench-poppy`` runs the same runs in the four-state simulator that the
+tools include names (see ``tools/README.rst``), on two threads. Each run passes
+the seed of its plusargs to the simulator, else 1. The build lists are the RTL,
+our own simulation models of the SRAM and clock gate from ``sim/``, and the
+bench.
+
+The twelve runs take about 8 s together in Verilator, and the longest is the
+resets run at about 2 s. Building takes about 50 s. Both simulators give the
+same error counts on every run.
+
+Most loops in the bench carry Verilator's ``unroll_disable`` comment, and the
+APB bus is driven by one process. Verilator inlines every task and function
+at each call and unrolls short loops, and without these measures the bench
+alone grew to 50 MB of C++.
+
+What is not checked
+-------------------
+
+* The values of masked-off samples.
+* That no ready depends combinationally on its own valid.
+* The test ports. ``scan_en`` and ``test_mode`` are held at 0 and
+  ``scan_out`` is not looked at.
+* Reserved register bits, and writes to read-only registers, whose response
+  interface.rst does not give.
+* BANK_ABORT, COMMIT_ABORT and BANK_CUT after both resets together, which
+  interface.rst leaves open. We only check that the entry is whole and that
+  the block works.
+* Reset pulses shorter than the minimum, and clock periods other than the one
+  given.
+* The throughput budget, which is a sign-off goal.
+* Geometries other than those of the cases and the short tile. The bench
+  model covers only one-superblock tiles of a single stripe.
