@@ -113,7 +113,9 @@ of the same stream.
 
 ``wb_mask``, ``wb_plane``, ``wb_eol`` and ``wb_last`` form the sideband. They
 travel with the samples through the filter pipeline and are valid with
-``wb_valid``. Samples whose mask bit is clear carry an unspecified value.
+``wb_valid``. Samples whose mask bit is clear carry an unspecified value, but
+like every other bit of ``wb_data`` and the sideband they stay stable from
+``wb_valid`` rising to the transfer.
 
 Geometry
 ~~~~~~~~
@@ -351,7 +353,7 @@ Registers
      - RO
      - [15:0] superblocks completed since the last commit, wrapping
 
-All RW fields reset to 0 on ``presetn``. ``WIDTH``, ``HEIGHT`` and ``QSET``
+All RW fields reset to 0 on ``presetn``. Reserved bits read 0. ``WIDTH``, ``HEIGHT`` and ``QSET``
 are shadow registers: the main domain uses the values captured at the last
 commit, which ``ACTIVE_CFG`` shows. ``STATUS``, ``ERROR`` bits 3:0,
 ``ACTIVE_CFG`` and ``SB_DONE`` are read through synchronizers and may lag the
@@ -360,9 +362,11 @@ main domain by up to three ``pclk`` cycles.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-* ``RUN`` = 1 opens the datapath clock. With ``RUN`` = 0 the datapath clock
-  stops once no tile is in flight, and every ready is low. ``ACTIVE`` shows
-  the datapath clock running.
+* ``RUN`` = 1 opens the datapath clock. With ``RUN`` = 0 a tile in flight
+  is finished, no new tile starts, the datapath clock stops once no tile is
+  in flight, and every ready is low. ``ACTIVE`` shows the datapath clock
+  running. The main domain sees a change of ``RUN`` within three ``clk``
+  cycles of the write, after synchronization.
 * A tile is in flight from the first CDEF transfer of its first superblock to
   the last writeback transfer of its last superblock. ``TILE_BUSY`` shows it.
 * A commit (``CTRL.COMMIT`` written 1) is applied by the main domain only
@@ -403,7 +407,8 @@ Resets alone and together
   dropped; if it had been applied, it stands. A bank load dropped this way
   sets ``STATUS.BANK_CUT``, which a later completed bank load clears. The
   committed configuration is kept.
-* Both resets together clear both domains as above.
+* Both resets together return every register, flag and error bit of both
+  domains to its reset value.
 * The first access after a reset ends may come in the first cycle of its
   clock. The APB side leaves reset five ``pclk`` edges after ``presetn``
   rises (two synchronizer stages and three tree levels), and holds
