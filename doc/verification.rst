@@ -320,7 +320,7 @@ Building and running
 ``tb/bench.mk`` is included by the top-level Makefile. ``make bench`` builds
 the bench with Verilator (two build jobs) into ``build/bench/obj`` and runs all
 twelve runs with ``+period_ns=0.68``, with one log per run in ``build/bench/``.
-``make bench-poppy`` runs the same runs in the four-state simulator that the
+``make bench-four-state`` runs the same runs in the four-state simulator that the
 tools include names (see ``tools/README.rst``), on two threads. Each run passes
 the seed of its plusargs to the simulator, else 1. The build lists are the RTL,
 our own simulation models of the SRAM and clock gate from ``sim/``, and the

@@ -23,7 +23,7 @@ BENCH_RUNS := \
   test=errors,case=small \
   test=idle,case=small
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 $(BENCH_BUILD):
 	mkdir -p $@
@@ -51,8 +51,8 @@ bench: $(BENCH_BUILD)/obj/$(BENCH_TOP)
 $(BENCH_BUILD)/files.f: $(BENCH_FILES) | $(BENCH_BUILD)
 	printf '%s\n' $(BENCH_FILES) > $@
 
-bench-poppy: $(BENCH_BUILD)/files.f
-	@[ -n "$(FOUR_STATE_RUN)" ] || (echo "bench-poppy: the tools include names no four-state simulator"; exit 1)
+bench-four-state: $(BENCH_BUILD)/files.f
+	@[ -n "$(FOUR_STATE_RUN)" ] || (echo "bench-four-state: the tools include names no four-state simulator"; exit 1)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
@@ -64,5 +64,5 @@ bench-poppy: $(BENCH_BUILD)/files.f
 	  printf '%-34s %s\n' "$$run" "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
-	echo "bench-poppy: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	echo "bench-four-state: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	[ $$failed -eq 0 ]

@@ -1,0 +1,9 @@
+set clk_period 680
+set pclk_period 10000
+source constraints/clocks.sdc
+
+# MODE
+# In functional use scan_en and test_mode are held at 0.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source constraints/common.sdc

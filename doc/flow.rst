@@ -1,0 +1,287 @@
+Reedmace-LR implementation flow
+===============================
+
+``reedmace_lr`` is hardened flat in ASAP7 at 680 ps (SS, 0.63 V, 100 C)
+with sixteen ``fakeram_256x128`` SRAMs. The flow runs from the RTL of
+``design.json`` through synthesis, floorplan, power grid, scan insertion and
+placement. Every stage writes a database and a DEF under ``build/flow/run``,
+and ``make`` reruns a stage only when the contents of its inputs change. The
+tools behind each step are listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - result
+   * - ``make synth``
+     - ``tools/synth.tcl``
+     - ``build/flow/synth/synth.v``, cell counts by unit in ``units.txt``
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``
+     - ``2_floorplan``: outline, SRAMs, keep-outs, taps, pins, power grid,
+       scan flops
+   * - ``make place``
+     - ``flow/place_global.tcl``, ``flow/place.tcl``
+     - ``3_1_global``: global placement, register copies, scan chains,
+       spares, port buffers; ``3_2_place``: design-rule and timing repair,
+       detailed placement
+   * - ``make picture``
+     - ``flow/picture.tcl``
+     - ``doc/layout.png``
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - floorplan and scan targets on both DEFs
+   * - ``make early``
+     - sign-off ``--early``
+     - constraints and taps on the placed DEF
+
+``flow/report.tcl`` writes ``3_2_place.timing.rpt``: slack by group, the
+worst paths, the worst path of each pipeline stage (endpoints grouped by
+their ``s<N>_`` register names), the SLVT share and the registers with the
+most sinks. Settings are kept by stage in ``flow/settings.tcl``.
+
+Synthesis
+---------
+
+Synthesis reads the SS Liberty of LVT, RVT and SLVT and the SRAM's view
+last. Registers keep their names and polarity and no register is dropped, so
+that sign-off pairs every register with the RTL. Every flop is mapped to
+``DFFHQNx1``, whose scan twin ``SDFHx1`` has the same pins, and the kit's
+clock gates stay as instantiated. The full adder cell is not used, because
+chains of it made the lane sums 60 to 120 ps slower than gate adders did.
+The clock latency is held at zero during synthesis, since the port budgets
+count from the mean clock arrival once the tree is built. Without it the
+estimated tree shortened every output budget by 200 ps and relaxed the whole
+clock.
+
+SLVT is allowed where synthesis and repair find it pays. The synthesized
+netlist holds 20.7% SLVT cells and the placed design 13.8%, against the
+limit of 32%.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. Each scan flop counts at the
+size of its scan twin, so that the floorplan database after the swap stands
+at the starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells
+     - 17,799.7 um2
+   * - scan growth, 27,163 flops at 0.073 um2
+     - 1,982.9 um2
+   * - SRAMs, 16 x 16.72 x 84.0 um
+     - 22,471.7 um2
+   * - core at 62%
+     - 68,152 um2
+   * - core width, sqrt(1.6 x area), in steps of 0.108 um
+     - 330.156 um
+   * - core height, area / width, in steps of 2.16 um
+     - 207.360 um
+   * - die, with a 2.16 um margin
+     - 334.476 x 211.680 um
+
+Widths step by two sites (three M3 tracks) and heights by eight rows (45 M4
+tracks), so that rows, tracks and the SRAM pins stay in step, and the
+rounding moves the utilization by up to 0.5%. The check reads 61.7% at the
+floorplan and 1.592 for the aspect ratio.
+
+The SRAMs stand in eight columns of two, one flush with the north edge of
+the core and one with the south edge. From the west the columns hold the
+stripe-boundary stores (three), the line buffers (two), the superblock luma
+stores (one) and the coefficient banks (two). The script finds them by
+master and instance name, with one pattern a group. Columns pair face to
+face: the west column of a pair is mirrored (MY) and the east one is not
+(R0), so both pin edges face an 8.12 um channel, and pairs stand back to
+back. The block ends at x = 168.5 um, 51% of the core. The band between the
+two rows is 39.4 um high and carries the west inputs east over the
+SRAMs' M1 to M4 obstruction.
+
+Keep-outs:
+
+* rows are cut 0.54 um from every SRAM, and every row piece starts and ends
+  with a tap;
+* soft blockages cover the last 4.32 um of each pin channel at the band, so
+  that global placement leaves the channel mouths to the wires.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - where
+   * - west
+     - ``cdef_*``, ``bnd_*``
+     - the band between the SRAM rows
+   * - east
+     - ``wb_*``
+     - the whole edge
+   * - north
+     - ``prm_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - east of the SRAM block
+   * - south
+     - ``scan_*``, ``test_mode``
+     - east of the SRAM block
+
+Pins go on M4 and M6 on the side edges and on M5 and M7 on the top and
+bottom edges.
+
+Power grid
+----------
+
+The rails run on M1 and M2 along the rows. M9 straps (1.0 um, 13.86 um pitch
+for each net) cover the core and reach the rails through via stacks held to
+two cuts across, so that they take few M3 to M7 tracks. The pitch is under
+the SRAM width less two straps, so a strap of each net crosses every SRAM.
+Each SRAM has its own M8 straps (1.6 um, 12.288 um pitch), with stacks down
+to its M4 supply pins and vias up to M9. The M8 strap edges fall midway
+between the SRAM's M4 pins, which repeat every 0.384 um. M8 stays off the
+rows, where straps parallel to the rails would only take tracks. Stacked cut
+arrays use a 0.114 um pitch to keep within the V6 and V8 spacing rules.
+Signals stay on M1 to M7, with M1 left to the cells' own pins.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are timed as ideal clocks up to placement. The port
+budgets use the mean clock arrival (``at_mean_arrival``), which turns into a
+reference pin once the tree exists. Clocks and their crossings are set in
+``constraints/``: one file a mode on shared clock and interface files. The
+clock tree, and with it hold repair, comes with the routing stage.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx1`` becomes an ``SDFHx1`` in place, under
+its own name. The synchronizers' first stages (``sync_first``) stay plain,
+and the reset synchronizers' flops have an asynchronous reset and no scan
+twin. After global placement the flops are stitched by place into eight
+chains, seven on ``clk`` and one on ``pclk``. A domain's flops are cut into
+strips from west to east, one a chain, and each chain runs north up the west
+half of its strip and back down the east half, so that it starts and ends
+near its south pins. ``scan_en`` gets a buffer tree from design-rule repair.
+
+Register copies
+---------------
+
+No register may drive more than 32 sinks, counted through buffers and
+inverters. ``flow/register_copies.tcl`` finds every register over the limit
+by query, takes out the buffers and inverters behind it, and cuts its sinks
+into groups by place, each on a copy of the register at the group's centre.
+Sinks that need the inverted value get an inverter for each group. Groups
+hold 27 sinks: one place is left for the scan chain and four for gates that
+timing repair may copy. After repair the script runs again, keeping the
+repair's buffers, and copies of a register already in a chain are spliced
+into the chain just ahead of it. Clock gates are left to the clock tree.
+
+Placement
+---------
+
+Global placement is timing driven at a density of 0.70. Spare groups (NAND2,
+NOR2, AOI21, OAI21, INV, BUF and a flop, inputs tied low) stand on a 40 um
+grid off the SRAMs. Timing repair runs with ``close_reachable``, because a
+few paths miss by more than repair can mend and repair would otherwise stop
+at them. Gate cloning is off, since it would take registers over the sink
+limit again.
+
+A trial that kept the classifiers and the bank address logic in a 50 um strip
+along the east face of the SRAM block made timing worse (bank address from
+-76 to -190 ps, TNS from -16.5 to -74.6 ns) and was dropped.
+
+Placed timing
+-------------
+
+Placed timing at SS, with scan flops, clock gates, 5% derates, 10% on the
+SRAMs and 20 ps setup uncertainty, ideal clocks and wires estimated from the
+placement (func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk WNS (ps)
+     - pclk WNS (ps)
+     - TNS (ps)
+   * - LVT and RVT, tree latency in synthesis
+     - -281
+     - -282
+     - -864,623
+   * - zero latency in synthesis
+     - -264
+     - -264
+     - -535,473
+   * - full adder cell barred
+     - -268
+     - -268
+     - -344,776
+   * - SLVT allowed
+     - -238
+     - -238
+     - -62,479
+   * - repair closes every reachable end
+     - -130
+     - -221
+     - -13,667
+   * - current RTL (synthesis aim 751 ps)
+     - -64
+     - -229
+     - -24,574
+
+The rows before the last are of earlier versions of the RTL. Worst path of
+each filter stage on the current one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst slack (ps)
+     - fill
+   * - 1
+     - -14.0
+     - 102%
+   * - 2
+     - -61.5
+     - 109%
+   * - 3
+     - 196.8
+     - 71%
+   * - 4
+     - 49.2
+     - 93%
+   * - 5
+     - -27.5
+     - 104%
+   * - 6
+     - 10.3
+     - 98%
+   * - 7
+     - 14.4
+     - 98%
+
+Stage 3 ends at the bank address pins, which miss by 64 ps. The most sinks
+that a register drives is 29.
+
+The remaining misses lie mostly in the RTL:
+
+* ``apb_paddr`` to ``apb_prdata`` and ``apb_pslverr`` is combinational, and
+  with 50% of ``pclk`` outside on each side no time is left for it.
+* The stripe-boundary store addresses took about 20 levels of logic from
+  ``u_window.u_steps`` and ``g_prime`` (-130 ps), now down to -3 ps.
+* Synthesis aims at 751 ps, not 680, because some window paths are out of
+  reach (``win_plane`` into the lanes' stage 1). The rest of the design is
+  then built for that aim, and stage 2's Laplacian sums come out as a
+  ripple of MAJ cells (15 levels, -61.5 ps).
+* Stage 3 ends at the bank address pins after about 500 ps of classifier
+  logic. Another 150 ps of wire follows, because the classifiers stand east
+  of the window unit, far from the bank columns.

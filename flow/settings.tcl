@@ -1,0 +1,65 @@
+# RUN
+set threads 8
+
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set vt_list {LVT RVT SLVT}
+if {[info exists ::env(FLOW_VT)]} { set vt_list $::env(FLOW_VT) }
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, and M8 and M9 carry power. M1 holds only the
+# cells' own pins and rails, so the router starts at M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M1 M2 M8 M9}
+
+# FLOORPLAN
+set utilization_target 0.62
+set aspect_ratio 1.6
+set core_margin 2.16
+set channel_width 8.1
+set macro_halo 0.54
+set mouth_depth 4.32
+
+# SRAM columns from the west, each group with a pattern on the instance name
+# and its number of columns. Each column holds one north and one south SRAM.
+set sram_master fakeram_256x128
+set sram_groups {
+  stripe {u_window*stripe*} 3
+  line   {u_window*line*}   2
+  luma   {u_window*luma_store*} 1
+  bank   {u_filter*u_coeff_select*} 2
+}
+
+# PINS
+set pin_sides {
+  left   {cdef_* bnd_*}
+  right  {wb_*}
+  top    {prm_* apb_* clk rst_n pclk presetn}
+  bottom {scan_* test_mode}
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m8_width 1.6
+set m8_pitch 12.288
+set m9_width 1.0
+set m9_pitch 13.86
+set stack_cut_pitch 0.114
+
+# SCAN
+set scan_flop DFFHQNx1_ASAP7_75t_*
+set scan_twin SDFHx1_ASAP7_75t_
+set scan_cells SDFH*
+set scan_keep_out {*sync_first* *stage_first* *stage_second*}
+set scan_chains {clk 7 pclk 1}
+
+# PLACEMENT
+set place_density 0.70
+set max_sinks 32
+set copy_margin 4
+set spare_pitch 40.0
