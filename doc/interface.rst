@@ -411,10 +411,11 @@ Resets alone and together
   domains to its reset value.
 * The first access after a reset ends may come in the first cycle of its
   clock. The APB side leaves reset five ``pclk`` edges after ``presetn``
-  rises (two synchronizer stages and three tree levels), and holds
-  ``apb_pready`` low until then, so an access started in the first ``pclk``
-  cycle after ``presetn`` rises is answered normally after up to five wait
-  states. The main domain's ports stay not ready until a commit.
+  rises (two synchronizer stages and three tree levels) and answers from the
+  sixth, holding ``apb_pready`` low until then, so an access started in the
+  first ``pclk`` cycle after ``presetn`` rises is answered normally after up
+  to six wait states. Read data and ``apb_pslverr`` are taken from the
+  registers in the setup phase (or the last wait state) of the access. The main domain's ports stay not ready until a commit.
 
 Test ports
 ----------

@@ -239,10 +239,37 @@ module lr_apb_regs (
                  | (apb_pwrite & hit_ctrl & apb_pwdata[8] & main_reset_seen)
                  | (apb_pwrite & hit_bank_ctrl & apb_pwdata[0] & main_reset_seen);
 
-  // An access that meets the APB side in reset waits for its release
-  assign apb_pready = prst_n;
-  assign apb_pslverr = access & refused & prst_n;
-  assign write = access & apb_pwrite & !refused;
+  // RESPONSE REGISTERS
+  // Read data and the error response are taken in the setup phase and held
+  // through the access phase, so that no port-to-port path crosses the
+  // block; an access that meets the APB side in reset waits for its release.
+  logic [31:0] read_data;
+  logic [31:0] read_data_held;
+  logic        refused_held;
+  logic        released;
+  logic        setup;
+
+  // One wait state after the release lets an access that waited take its response
+  assign setup = apb_psel & (!apb_penable | !apb_pready);
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      read_data_held <= 32'd0;
+      refused_held <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (setup) begin
+        read_data_held <= read_data;
+        refused_held <= refused;
+      end
+    end
+  end
+
+  assign apb_pready = released;
+  assign apb_prdata = read_data_held;
+  assign apb_pslverr = access & refused_held & prst_n;
+  assign write = access & apb_pwrite & !refused_held;
 
   // CONFIGURATION AND STAGED ENTRY
   always_ff @(posedge pclk) begin
@@ -384,56 +411,56 @@ module lr_apb_regs (
 
   // READ DATA
   always_comb begin
-    apb_prdata = 32'd0;
+    read_data = 32'd0;
     if (hit_id) begin
-      apb_prdata = ID_VALUE;
+      read_data = ID_VALUE;
     end
     if (hit_ctrl) begin
-      apb_prdata[0] = run;
-      apb_prdata[8] = commit_pending;
+      read_data[0] = run;
+      read_data[8] = commit_pending;
     end
     if (hit_status) begin
-      apb_prdata[5:0] = {bank_cut_seen, main_reset_seen, bank_pending, commit_pending, tile_busy_seen, active_seen};
+      read_data[5:0] = {bank_cut_seen, main_reset_seen, bank_pending, commit_pending, tile_busy_seen, active_seen};
     end
     if (hit_error) begin
-      apb_prdata[3:0] = errors_seen;
-      apb_prdata[9:8] = {commit_abort, bank_abort};
+      read_data[3:0] = errors_seen;
+      read_data[9:8] = {commit_abort, bank_abort};
     end
     if (hit_width) begin
-      apb_prdata[11:0] = width;
+      read_data[11:0] = width;
     end
     if (hit_height) begin
-      apb_prdata[12:0] = height;
+      read_data[12:0] = height;
     end
     if (hit_qset) begin
-      apb_prdata[1:0] = qset;
+      read_data[1:0] = qset;
     end
     if (hit_active_cfg) begin
-      apb_prdata[11:0] = active_cfg_view[11:0];
-      apb_prdata[28:16] = active_cfg_view[24:12];
-      apb_prdata[31:30] = active_cfg_view[26:25];
+      read_data[11:0] = active_cfg_view[11:0];
+      read_data[28:16] = active_cfg_view[24:12];
+      read_data[31:30] = active_cfg_view[26:25];
     end
     if (hit_bank_addr) begin
-      apb_prdata[7:0] = bank_entry;
-      apb_prdata[19:16] = bank_mask;
+      read_data[7:0] = bank_entry;
+      read_data[19:16] = bank_mask;
     end
     if (hit_bank_ctrl) begin
-      apb_prdata[0] = bank_pending;
+      read_data[0] = bank_pending;
     end
     if (hit_bank_data0) begin
-      apb_prdata = bank_data[31:0];
+      read_data = bank_data[31:0];
     end
     if (hit_bank_data1) begin
-      apb_prdata = bank_data[63:32];
+      read_data = bank_data[63:32];
     end
     if (hit_bank_data2) begin
-      apb_prdata = bank_data[95:64];
+      read_data = bank_data[95:64];
     end
     if (hit_bank_data3) begin
-      apb_prdata[20:0] = bank_data[116:96];
+      read_data[20:0] = bank_data[116:96];
     end
     if (hit_sb_done) begin
-      apb_prdata[15:0] = sb_done_view;
+      read_data[15:0] = sb_done_view;
     end
   end
 

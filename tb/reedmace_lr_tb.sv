@@ -579,13 +579,13 @@ module reedmace_lr_tb;
                    !$isunknown({wb_plane, wb_mask, wb_eol, wb_last}))
     else note_error("the writeback sideband is unknown while wb_valid is high");
 
-  // The APB side leaves reset five pclk edges after presetn rises
+  // The APB side answers from the sixth pclk edge after presetn rises
   int presetn_high_edges = 0;
 
   always @(posedge pclk) presetn_high_edges <= presetn ? presetn_high_edges + 1 : 0;
 
-  assert property (@(posedge pclk) apb_armed && presetn_high_edges >= 5 |-> apb_pready === 1'b1)
-    else note_error("apb_pready is not 1 five pclk edges after presetn rose");
+  assert property (@(posedge pclk) apb_armed && presetn_high_edges >= 6 |-> apb_pready === 1'b1)
+    else note_error("apb_pready is not 1 six pclk edges after presetn rose");
 
   // APB ACCESS
   // Register writes take effect at the edge that completes them, so the bench's view follows that edge.
