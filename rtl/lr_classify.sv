@@ -84,15 +84,32 @@ module lr_classify #(
   end
 
   // STAGE 2: SUMS
+  // Each sum of nine is a carry-save tree of four 3:2 levels (9, 6, 4, 3 to
+  // 2 rows) and one carry-propagate add. The sums fit 15 bits, so the carries
+  // that the tree drops off the top are zero.
+  localparam int SUM_LEVELS = 4;
+
   logic [14:0] gradient_sum [4];
 
-  always_comb begin
-    for (int direction = 0; direction < 4; direction++) begin
-      gradient_sum[direction] = '0;
-      for (int position = 0; position < 9; position++) begin
-        gradient_sum[direction] = gradient_sum[direction] + 15'(s1_gradient[direction][position]);
-      end
+  for (genvar direction = 0; direction < 4; direction++) begin : g_sum
+    logic [14:0] terms [9];
+    logic [14:0] pair [2];
+
+    for (genvar position = 0; position < 9; position++) begin : g_term
+      assign terms[position] = 15'(s1_gradient[direction][position]);
     end
+
+    lr_csa_tree #(
+      .WIDTH    (15),
+      .ROWS     (9),
+      .LEVELS   (SUM_LEVELS),
+      .OUT_ROWS (2)
+    ) u_tree (
+      .rows_in  (terms),
+      .rows_out (pair)
+    );
+
+    assign gradient_sum[direction] = pair[0] + pair[1];
   end
 
   logic [14:0] s2_vertical;

@@ -189,10 +189,12 @@ module lr_lane #(
   end
 
   // STAGE 1: PAIR DIFFERENCES
-  // Luma and chroma differences are both formed and the plane picks one
-  // afterwards, which keeps the wide plane select beside the adders
+  // Luma and chroma differences are both registered and the plane picks one
+  // in stage 2. Synthesis otherwise shares one adder between the planes and
+  // puts the select, with its fanout of some 600 loads, ahead of it.
   logic        luma;
-  logic [11:0] difference [PAIRS];
+  logic [11:0] luma_differences [PAIRS];
+  logic [11:0] chroma_differences [PAIRS];
 
   assign luma = win_plane == 2'd0;
 
@@ -230,22 +232,27 @@ module lr_lane #(
                                                  win_luma[CENTRE*10 +: 10]);
     end
 
-    assign difference[pair] = luma ? luma_difference : chroma_difference;
+    assign luma_differences[pair] = luma_difference;
+    assign chroma_differences[pair] = chroma_difference;
   end
 
-  logic [11:0] s1_difference [PAIRS];
+  logic        s1_luma;
+  logic [11:0] s1_luma_difference [PAIRS];
+  logic [11:0] s1_chroma_difference [PAIRS];
 
   always_ff @(posedge stage_clock[1]) begin
-    s1_difference <= difference;
+    s1_luma <= luma;
+    s1_luma_difference <= luma_differences;
+    s1_chroma_difference <= chroma_differences;
   end
 
-  // STAGES 2 TO 4: DELAY
+  // STAGES 2 TO 4: PLANE SELECT AND DELAY
   logic [11:0] s2_difference [PAIRS];
   logic [11:0] s3_difference [PAIRS];
   logic [11:0] s4_difference [PAIRS];
 
   always_ff @(posedge stage_clock[2]) begin
-    s2_difference <= s1_difference;
+    s2_difference <= s1_luma ? s1_luma_difference : s1_chroma_difference;
   end
 
   always_ff @(posedge stage_clock[3]) begin
