@@ -268,7 +268,7 @@ module lr_apb_regs (
 
   assign apb_pready = released;
   assign apb_prdata = read_data_held;
-  assign apb_pslverr = access & refused_held & prst_n;
+  assign apb_pslverr = refused_held;
   assign write = access & apb_pwrite & !refused_held;
 
   // CONFIGURATION AND STAGED ENTRY
