@@ -2000,7 +2000,7 @@ module reedmace_lr_tb;
       post_tile();
       commit_config(1'b1);
     end
-    wait_tiles(1, {what, " short tile"});
+    wait_tiles(tiles_posted, {what, " short tile"});
     outcome = dual_main_ok ? 0 : (dual_alt_ok ? 1 : -1);
     expect_register(BANK_CTRL_REG, 32'h1, 32'h0, {what, ": BANK_CTRL"});
     apb_read(ERROR_REG, error_bits);
@@ -2091,7 +2091,7 @@ module reedmace_lr_tb;
       post_tile();
       commit_config(1'b1);
     end
-    wait_tiles(1, {what, " short tile"});
+    wait_tiles(tiles_posted, {what, " short tile"});
     outcome = dual_main_ok ? 0 : (dual_alt_ok ? 1 : -1);
     apb_read(ERROR_REG, error_bits);
     apb_read(STATUS_REG, status);
