@@ -416,3 +416,71 @@ chroma of superblock (k, x) after its luma has passed, so the superblock's
 own rows 59 to 63 and 28 to 31 go into the stores only after its Cr region
 has read its luma taps and its chroma rows above. The word layouts and the
 schedule of every store over one superblock are in stores.rst.
+
+Floorplan and clocking
+----------------------
+
+The core is sized from the synthesized cells at 62% starting utilization and
+about 1.6:1. At the first synthesis the cells take about 17,800 um2, their
+scan swap about 2,000 um2 more and the sixteen SRAMs 22,472 um2, so the core
+is 330 x 207 um (doc/flow.rst derives each figure). The SRAMs dominate, and
+at 84 um they fill most of the core height, so they stand in eight columns
+of two, one SRAM at the north edge and one at the south edge, in the west
+half of the core:
+
+* from the west, the stripe-boundary stores (three columns), the line
+  buffers (two), the superblock luma stores (one) and the coefficient banks
+  (two);
+* columns pair face to face (MY and R0), so every pin edge faces an 8 um
+  channel that holds that pair's wrapper registers;
+* the band between the north and south SRAMs carries the west-edge input
+  buses east over the SRAMs' M1 to M4 obstruction.
+
+The window unit sits east of the SRAM block, the lanes fill the east part,
+and the output FIFO stands at the east edge. Every port register stands at
+its pins: the CDEF and boundary stream registers on the west edge, the
+parameter and APB registers on the north edge, the writeback register on the
+east edge. Signals route on M1 to M7, and M8 and M9 carry the power straps
+above the M1 and M2 rails, with via stacks down to the rails and the SRAMs'
+M4 pins.
+
+``clk`` reaches the datapath through the root clock gate and then through
+the unit gates, which sit beside the registers they gate. The SRAMs' clock
+pins are balanced with the register tree, and port registers stay within
+30 ps of the mean clock arrival, from which the port budgets count.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cycles a superblock
+     - at most 1,689 at 4 lanes, mean over a tile
+     - 6,144 / 4 x 1.10
+   * - throughput
+     - 5.3 Gsample/s at 4 lanes
+     - 1.47 GHz x 4 / 1.1, against 2.0 Gsample/s an instance for 8K at 120
+       frames per second (7,680 x 4,320 x 1.5 x 120 / 3)
+   * - filter latency
+     - 7 cycles in every mode, limit 15
+     - stage map above
+   * - stage fill
+     - at least 476 ps a stage after routing, stage 4 aside
+     - 70% of 680 ps
+   * - port paths
+     - 408 ps from ``cdef_*`` and ``bnd_*``, 374 ps to ``wb_*``, 340 ps on
+       ``prm_*``, from the mean clock arrival
+     - 680 ps less the outside budget
+   * - SLVT
+     - at most 32% of cells
+     - requirement
+   * - idle power
+     - at most 15% of full-load standard-cell power, clock tree included
+     - requirement
+   * - IR drop
+     - at most 3% a rail (21 mV at 0.70 V)
+     - requirement

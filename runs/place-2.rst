@@ -1,0 +1,74 @@
+place-2: placement after the first RTL timing fixes
+===================================================
+
+Commit b220e77, ``make synth floorplan place``, 8 threads; report by
+``flow/report.tcl``. Synthesis gave 108,241 cells and 27,806 registers, and
+the placed design holds 124,075 cells with scan, repair buffers, register
+copies and spares. The core stayed at 330 x 207 um (floorplan utilization
+61.7%, 64.8% after placement, aspect ratio 1.59), and the floorplan check
+passed with 8 chains and no scan flop outside them.
+
+Setup at SS, ``func``, ideal clocks, 5% OCV, 20 ps uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-1
+     - place-2
+   * - WNS clk (ps)
+     - -64
+     - +1.3
+   * - TNS clk (ps)
+     - -24,600
+     - 0
+   * - WNS pclk (ps)
+     - -229
+     - +4,193
+   * - SLVT share
+     - 13.8%
+     - 20.0%
+   * - largest register fanout (limit 32)
+     - 29
+     - 32
+
+The worst path is now stage 2 of the classifier
+(``s1_gradient`` to ``s2_vertical[13]``), then copies of the window issue
+registers at +5 ps. Stage fill at placement, endpoints grouped by their
+``s<N>_`` names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - worst slack (ps)
+     - 9.3
+     - 1.3
+     - 247.3
+     - 84.7
+     - 13.4
+     - 46.7
+     - 16.1
+   * - fill
+     - 99%
+     - 100%
+     - 64%
+     - 88%
+     - 98%
+     - 93%
+     - 98%
+
+Stage 3's ``s3_`` registers only delay the sideband; its real work ends at
+the bank address pins, which the stage script does not count as ``s3_``
+endpoints. Those pins met with margin in this run but read -15 ps in the
+run before it, so stage 3 is full. The stage script has to count the bank
+address pins as stage-3 endpoints before the routed figure is taken.
+
+Not run: clock tree, hold at FF, routing, IR drop, power.
