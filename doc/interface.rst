@@ -389,7 +389,9 @@ Resets alone and together
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * While ``rst_n`` is low and until the main domain leaves reset, ``cdef_ready``,
-  ``bnd_ready``, ``prm_ready`` and ``wb_valid`` are low. A write of 1 to
+  ``bnd_ready``, ``prm_ready`` and ``wb_valid`` are low. They fall as soon as
+  ``rst_n`` falls, through the synchronizer's asynchronous assertion, without
+  waiting for a ``clk`` edge. A write of 1 to
   ``CTRL.COMMIT`` or ``BANK_CTRL.START`` while ``STATUS.MAIN_RESET`` is 1 ends
   with ``apb_pslverr``.
 * ``rst_n`` alone clears the main domain: the tile in flight, the parameter
@@ -434,8 +436,9 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - held at 1 in test: bypasses the reset synchronizers and opens every
-       clock gate's test enable
+     - held at 1 in test: bypasses the reset synchronizers (the APB side
+       then answers from the fourth ``pclk`` edge after ``presetn`` rises) and
+       opens every clock gate's test enable
    * - ``scan_in``
      - in
      - 8

@@ -489,10 +489,10 @@ static void build_bank_b(struct case_data *data)
 
 static const struct case_spec cases[] = {
     {"workload", 256, 128, 1, 1, build_workload},
-    {"edge32", 200, 96, 0, 2, build_mixed},
+    {"edge32", 544, 96, 0, 2, build_mixed},
     {"edge60", 136, 124, 2, 3, build_mixed},
     {"edge62", 120, 190, 3, 4, build_mixed},
-    {"units", 192, 128, 2, 5, build_units},
+    {"units", 1088, 72, 2, 5, build_units},
     {"taps", 256, 256, 0, 6, build_taps},
     {"rows3", 128, 192, 3, 7, build_rows3},
     {"small", 64, 64, 1, 8, build_small},

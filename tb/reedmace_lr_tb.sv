@@ -552,6 +552,13 @@ module reedmace_lr_tb;
     check_ready_closed = check_closed && cycle - last_busy_cycle > 16;
   end
 
+  // Ports close as soon as rst_n falls, through the synchronizer's asynchronous
+  // assertion; checked half a period later, away from the edge that drives rst_n
+  always @(negedge clk) begin
+    if (checks_armed && rst_n === 1'b0 && (cdef_ready !== 1'b0 || bnd_ready !== 1'b0 || prm_ready !== 1'b0 || wb_valid !== 1'b0))
+      note_error($sformatf("a ready or wb_valid is high while rst_n is low (cdef %b bnd %b prm %b wb_valid %b)", cdef_ready, bnd_ready, prm_ready, wb_valid));
+  end
+
   assert property (@(posedge clk) check_quiet |->
                    cdef_ready === 1'b0 && bnd_ready === 1'b0 && prm_ready === 1'b0 && wb_valid === 1'b0)
     else note_error($sformatf("a ready or wb_valid is high while the main domain is in reset or not committed (cdef %b bnd %b prm %b wb_valid %b)",
@@ -2198,6 +2205,41 @@ module reedmace_lr_tb;
         end
       end
     end
+    test_mode_bypass();
+  endtask
+
+  // TEST MODE
+  // With test_mode high the reset synchronizers pass the pins straight on, so
+  // the APB side answers two pclk edges earlier than in functional use.
+  task automatic test_mode_bypass();
+    int edges;
+    @(negedge pclk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    edges = 0;
+    @(posedge pclk);
+    edges = 1;
+    while (apb_pready !== 1'b1 && edges < 10) begin
+      @(posedge pclk);
+      edges++;
+    end
+    if (edges != 5) note_error($sformatf("test_mode: apb_pready rose at pclk edge %0d after presetn, expected 5", edges));
+    @(negedge pclk);
+    test_mode = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    edges = 0;
+    @(posedge pclk);
+    edges = 1;
+    while (apb_pready !== 1'b1 && edges < 10) begin
+      @(posedge pclk);
+      edges++;
+    end
+    if (edges != 7) note_error($sformatf("functional: apb_pready rose at pclk edge %0d after presetn, expected 7", edges));
   endtask
 
   // TOP
