@@ -154,6 +154,13 @@ The first part uses ``small``.
   superblock.
 * Both resets in mid-traffic, with the first access after presetn a write of
   WIDTH.
+* Test-mode release: with ``test_mode`` high, presetn bypasses its
+  synchronizer, so ``apb_pready`` must rise two ``pclk`` edges earlier than
+  in functional use. Both releases are timed to the edge.
+
+In every run, ``cdef_ready``, ``bnd_ready``, ``prm_ready`` and ``wb_valid``
+must be low half a ``clk`` period after rst_n falls, not only once the reset
+trees have settled.
 
 Before the rst_n and idle resets the parameter driver offers words for a tile
 that is never sent (nonseparable, random coefficients). Words that the block

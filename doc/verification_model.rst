@@ -146,9 +146,10 @@ below.
      - 1
      - all three modes in every plane
    * - ``edge32``
-     - 200 x 96
+     - 544 x 96
      - 0
-     - mixed modes, last superblock row 32 high, last column 8 wide
+     - mixed modes, last superblock row 32 high, nine superblock columns,
+       the last 32 wide
    * - ``edge60``
      - 136 x 124
      - 2
@@ -158,10 +159,11 @@ below.
      - 3
      - mixed modes, three superblock rows, the last 62 high, with apron rows
    * - ``units``
-     - 192 x 128
+     - 1088 x 72
      - 2
      - mode ``(x + 2k + plane) mod 3`` in the order off, classified,
-       nonseparable, so that neighbours differ in every direction
+       nonseparable, so that neighbours differ in every direction; 17
+       superblock columns, the last superblock row 8 high
    * - ``taps``
      - 256 x 256
      - 0
