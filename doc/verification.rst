@@ -359,3 +359,30 @@ What is not checked
 * The throughput budget, which is a sign-off goal.
 * Geometries other than those of the cases and the short tile. The bench
   model covers only one-superblock tiles of a single stripe.
+
+Mutants and coverage
+--------------------
+
+The sign-off harness draws 30 mutants over all modules and 20 more in
+control logic. Its first run on this bench caught 23 of the 30. The
+survivors showed four gaps, each closed by a check above: no tile wider than
+sixteen superblock columns, no width whose single-column decode shows only
+in its high bits, readies checked only once the reset trees had settled, and
+no run with ``test_mode`` high. The second run caught 27 of 30 and 16 of 20
+(bars 26 and 14), and coverage passed its line and branch bars.
+
+These mutants still survive. None has been analysed in full, so each stays
+listed here until a test catches it or a proof shows it changes no output:
+
+* window issue, ``pass_mark`` increment constant
+  (``lr_window_issue.sv``, ``cur_mark[9:7] + 3'd1``);
+* stripe-store request picker, busy macro not excluded
+  (``lr_window_pick.sv``, ``!busy_all[macro[c]]``);
+* line copy, ``inflight`` inverted in ``pending`` (``lr_window_copy.sv``);
+* parameter FIFO, ``prm_ready`` after an accepted word
+  (``lr_param.sv``); its likely effect is a one-cycle gap between parameter
+  words, and the bench does not time the parameter port;
+* window issue, ``advance`` stuck at 1 and ``next_holds`` with the staged
+  valid stuck at 1 (``lr_window_issue.sv``);
+* CDEF input, ``done`` cleared on every restart (``lr_window_input.sv``).
+
