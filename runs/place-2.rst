@@ -4,7 +4,37 @@ place-2: placement after the first RTL timing fixes
 Commit b220e77, ``make synth floorplan place``, 8 threads; report by
 ``flow/report.tcl``. Synthesis gave 108,241 cells and 27,806 registers, and
 the placed design holds 124,075 cells with scan, repair buffers, register
-copies and spares. The core stayed at 330 x 207 um (floorplan utilization
+copies and spares. Synthesized cells by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+   * - ``u_window``
+     - 54,622
+     - 50.5%
+   * - ``u_filter``
+     - 49,283
+     - 45.5%
+   * - ``u_apb_regs``
+     - 1,615
+     - 1.5%
+   * - ``u_output``
+     - 1,381
+     - 1.3%
+   * - ``u_param``
+     - 966
+     - 0.9%
+   * - top level, reset synchronizers, root gate
+     - 374
+     - 0.3%
+
+At four lanes the block is 35% over the 80,000 cells of the estimate. The
+window unit's row buffers (about 12,000 registers) and the four lanes with
+their classifiers (about 49,000 cells) account for it. Fewer lanes would
+miss the throughput target, so we keep four and correct the estimate. The core stayed at 330 x 207 um (floorplan utilization
 61.7%, 64.8% after placement, aspect ratio 1.59), and the floorplan check
 passed with 8 chains and no scan flop outside them.
 
