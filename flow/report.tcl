@@ -37,6 +37,14 @@ foreach pin [all_registers -data_pins] {
     dict set worst $number [list $slack [get_full_name $pin]]
   }
 }
+# Stage 3 ends at the banks' address pins, whose input latch is its register
+foreach pin [get_pins -hierarchical *u_coeff_select*u_macro/addr_in*] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack > 1e20} continue
+  if {![dict exists $worst 3] || $slack < [lindex [dict get $worst 3] 0]} {
+    dict set worst 3 [list $slack [get_full_name $pin]]
+  }
+}
 puts $report "stage  worst slack (ps)  fill  endpoint"
 foreach number [lsort -integer [dict keys $worst]] {
   lassign [dict get $worst $number] slack endpoint

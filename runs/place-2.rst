@@ -65,7 +65,7 @@ Setup at SS, ``func``, ideal clocks, 5% OCV, 20 ps uncertainty:
 The worst path is now stage 2 of the classifier
 (``s1_gradient`` to ``s2_vertical[13]``), then copies of the window issue
 registers at +5 ps. Stage fill at placement, endpoints grouped by their
-``s<N>_`` names:
+``s<N>_`` names, with the banks' address pins counted as the end of stage 3:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ registers at +5 ps. Stage fill at placement, endpoints grouped by their
    * - worst slack (ps)
      - 9.3
      - 1.3
-     - 247.3
+     - 10.5
      - 84.7
      - 13.4
      - 46.7
@@ -89,16 +89,15 @@ registers at +5 ps. Stage fill at placement, endpoints grouped by their
    * - fill
      - 99%
      - 100%
-     - 64%
+     - 98%
      - 88%
      - 98%
      - 93%
      - 98%
 
-Stage 3's ``s3_`` registers only delay the sideband; its real work ends at
-the bank address pins, which the stage script does not count as ``s3_``
-endpoints. Those pins met with margin in this run but read -15 ps in the
-run before it, so stage 3 is full. The stage script has to count the bank
-address pins as stage-3 endpoints before the routed figure is taken.
+The first report of this run grouped only ``s3_`` registers into stage 3,
+which merely delay the sideband, and read 64% for it. The stage script now
+counts the address pins of the banks, whose input latch is the stage-3
+register (flow/report.tcl).
 
 Not run: clock tree, hold at FF, routing, IR drop, power.
