@@ -36,5 +36,6 @@ passed:
 
 27 of 30 over all modules and 16 of 20 in control logic. The seven
 remaining survivors are listed in doc/verification.rst. The bench's twelve
-runs took 53 s in that run, with the mutant workers loading the machine;
-the harness aims at 40 s.
+runs took 53 s in that run, with a four-state run loading the machine, and
+37 s in the continuous-integration run on a clean clone (915577f); the
+harness aims at 40 s.
