@@ -116,7 +116,17 @@ module lr_output #(
 
   always_ff @(posedge clk) begin
     if (wb_load) begin
-      {wb_last, wb_eol, wb_plane, wb_mask, wb_data} <= buffer_empty ? out_entry : head_entry;
+      {wb_plane, wb_mask, wb_data} <= buffer_empty ? out_entry[ENTRY_BITS-3:0] : head_entry[ENTRY_BITS-3:0];
+    end
+  end
+
+  // The framing bits are reset and load only with a word, so that they are
+  // never unknown after reset while the pipeline behind them still is.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {wb_last, wb_eol} <= 2'b00;
+    end else if (wb_load & (!buffer_empty | out_valid)) begin
+      {wb_last, wb_eol} <= buffer_empty ? out_entry[ENTRY_BITS-1 -: 2] : head_entry[ENTRY_BITS-1 -: 2];
     end
   end
 

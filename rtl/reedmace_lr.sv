@@ -158,7 +158,8 @@ module reedmace_lr #(
   // PORT QUALIFIERS
   // A closed gate or a datapath not yet reset must never show a stale ready
   // or valid. The synchronizer output covers the cycles from the fall of
-  // rst_n until the tree has reset the datapath.
+  // rst_n until the tree has reset the datapath, and it gates the ports
+  // alone, because it falls asynchronously with rst_n.
   logic stream_open;
   logic writeback_open;
 
@@ -166,16 +167,25 @@ module reedmace_lr #(
   assign writeback_open = root_enable & main_rst_sync_n;
 
   // The units see a handshake only where the port shows one, so valid and
-  // ready are gated on both sides
+  // ready are gated on both sides. Their side takes the reset from the
+  // second tree level, a synchronous copy of the synchronizer output. It
+  // closes two cycles after the ports when rst_n falls, and the tree resets
+  // the units a cycle later, so a transfer taken in between is dropped. It
+  // opens a cycle before the units leave reset, while their readies and
+  // valids are still low.
+  logic unit_stream_open;
+  logic unit_writeback_open;
   logic open_cdef_valid;
   logic open_bnd_valid;
   logic open_prm_valid;
   logic open_wb_ready;
 
-  assign open_cdef_valid = cdef_valid & stream_open;
-  assign open_bnd_valid = bnd_valid & stream_open;
-  assign open_prm_valid = prm_valid & stream_open;
-  assign open_wb_ready = wb_ready & writeback_open;
+  assign unit_stream_open = root_enable & port_enable & rst_tree_main_2;
+  assign unit_writeback_open = root_enable & rst_tree_main_2;
+  assign open_cdef_valid = cdef_valid & unit_stream_open;
+  assign open_bnd_valid = bnd_valid & unit_stream_open;
+  assign open_prm_valid = prm_valid & unit_stream_open;
+  assign open_wb_ready = wb_ready & unit_writeback_open;
 
   // PARAMETER PORT
   logic         par_valid;
