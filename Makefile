@@ -10,8 +10,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 -include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+include flow/gds.mk
+-include scripts/layoutchecks.mk
+-include scripts/netsim.mk
+-include scripts/netbench.mk
+-include scripts/flowgate.mk
+-include tools/equiv.mk
 
-.PHONY: synth floorplan place picture early check-floorplan signoff
+.PHONY: synth floorplan place cts route-global route eco final layout picture early check-floorplan signoff
 
 # CONTENT STAMPS
 # A stage runs again only when the contents of its inputs or of the stage
@@ -24,7 +30,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
 
-FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/scan_swap.tcl
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(RUN_DIR)/floorplan.$(FLOORPLAN_HASH)
 
@@ -32,6 +38,17 @@ PLACE_INPUTS := flow/place_global.tcl flow/place.tcl flow/fanout.tcl flow/regist
   flow/scan_stitch.tcl flow/spares.tcl
 PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_STAMP := $(RUN_DIR)/place.$(PLACE_HASH)
+
+CTS_HASH := $(shell (echo $(PLACE_HASH); cat flow/cts.tcl flow/sram_clocks.tcl) | sha256sum | cut -c1-16)
+CTS_STAMP := $(RUN_DIR)/cts.$(CTS_HASH)
+GRT_HASH := $(shell (echo $(CTS_HASH); cat flow/route_global.tcl) | sha256sum | cut -c1-16)
+GRT_STAMP := $(RUN_DIR)/grt.$(GRT_HASH)
+ROUTE_HASH := $(shell (echo $(GRT_HASH); cat flow/route.tcl) | sha256sum | cut -c1-16)
+ROUTE_STAMP := $(RUN_DIR)/route.$(ROUTE_HASH)
+ECO_HASH := $(shell (echo $(ROUTE_HASH); cat flow/eco.tcl) | sha256sum | cut -c1-16)
+ECO_STAMP := $(RUN_DIR)/eco.$(ECO_HASH)
+FINAL_HASH := $(shell (echo $(ECO_HASH); cat flow/final.tcl) | sha256sum | cut -c1-16)
+FINAL_STAMP := $(RUN_DIR)/final.$(FINAL_HASH)
 
 LAYOUT_ENV := FLOW_NETLIST=$(SYNTH_DIR)/synth.v FLOW_RUN=$(RUN_DIR) FLOW_VT="$(VT)"
 
@@ -64,9 +81,48 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(RUN_DIR)/3_2_place.log 2>&1
 	touch $@
 
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(RUN_DIR)/cts.*
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(RUN_DIR)/4_cts.log 2>&1
+	touch $@
+
+route-global: $(GRT_STAMP)
+
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(RUN_DIR)/grt.*
+	$(LAYOUT_ENV) $(LAYOUT) flow/route_global.tcl > $(RUN_DIR)/5_1_grt.log 2>&1
+	touch $@
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): $(GRT_STAMP)
+	rm -f $(RUN_DIR)/route.*
+	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(RUN_DIR)/5_2_route.log 2>&1
+	touch $@
+
+eco: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -f $(RUN_DIR)/eco.*
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(RUN_DIR)/5_3_eco.log 2>&1
+	touch $@
+
+final: $(FINAL_STAMP)
+
+$(FINAL_STAMP): $(ECO_STAMP)
+	rm -f $(RUN_DIR)/final.*
+	$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(RUN_DIR)/6_final.log 2>&1
+	touch $@
+
+layout: final
+
+$(RUN_DIR)/6_final.def $(RUN_DIR)/6_final.v $(RUN_DIR)/6_final.gds: $(FINAL_STAMP)
+
 # PICTURE AND CHECKS
-picture: $(PLACE_STAMP)
-	FLOW_DEF=$(RUN_DIR)/3_2_place.def FLOW_PICTURE=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL_STAMP)
+	FLOW_DEF=$(RUN_DIR)/6_final.def FLOW_PICTURE=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit flow/picture.tcl > $(RUN_DIR)/picture.log 2>&1
 
 early: $(PLACE_STAMP)
@@ -76,5 +132,17 @@ check-floorplan: $(PLACE_STAMP)
 	CHECK_DEF=$(RUN_DIR)/2_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DEF=$(RUN_DIR)/3_2_place.def openroad -exit -no_init scripts/check_floorplan.tcl
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# SIGN-OFF
+# The command judges the routed design in every mode and corner; the
+# project's own scripts then cover what it does not measure. Every script
+# runs even after a failure, and the target fails if any did.
+SIGNOFF_JOBS := 4
+SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power
+
+signoff: $(RUN_DIR)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff script $$script: FAIL"; }; \
+	done; \
+	exit $$status

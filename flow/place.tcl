@@ -14,7 +14,7 @@ detailed_placement
 # them. It closes every other end that can meet. Gate copies would take
 # registers over the sink limit again.
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+close_reachable_ends
 repair_timing -setup -skip_gate_cloning
 
 # REGISTER COPIES

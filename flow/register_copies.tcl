@@ -8,6 +8,8 @@
 # before them, so the search runs until nothing is over. Where the register
 # already stands in a scan chain, its copies are spliced into the chain just
 # ahead of it, and the next flop of the chain stays on the register itself.
+# Synchronizer stages and the first two levels of the reset trees are never
+# copied, since each stage of a synchronizer must feed exactly one flop.
 source flow/fanout.tcl
 set block [ord::get_db_block]
 if {![info exists keep_repeaters]} { set keep_repeaters 0 }
@@ -90,6 +92,8 @@ for {set round 1} {$round <= 8} {incr round} {
   set over {}
   foreach output [register_outputs] {
     set sinks [lmap sink [net_sinks [$output getNet]] { expr {[[$sink getMTerm] getName] eq "SI" ? [continue] : $sink} }]
+    set name [[$output getInst] getName]
+    if {[llength [lmap pattern $copy_keep_out { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
     if {[llength $sinks] > $group_limit} { lappend over $output }
   }
   puts "COPIES round $round: [llength $over] registers over $group_limit sinks"

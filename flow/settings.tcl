@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_VT)]} { set vt_list $::env(FLOW_VT) }
 # Signals stay on M1 to M7, and M8 and M9 carry power. M1 holds only the
 # cells' own pins and rails, so the router starts at M2.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set supply_layers {M1 M2 M8 M9}
 
 # FLOORPLAN
@@ -62,4 +62,22 @@ set scan_chains {clk 7 pclk 1}
 set place_density 0.70
 set max_sinks 32
 set copy_margin 4
+set copy_keep_out {*sync_first* *sync_out* *stage_first* *stage_second* rst_tree_*_1* rst_tree_*_2*}
 set spare_pitch 40.0
+
+# CLOCK TREE
+# Port registers must sit within 30 ps of the mean clock arrival, so the tree
+# is built to that skew. Hold is repaired at FF with a margin, and the SRAMs'
+# inputs get their 50 ps of hold from the Liberty view.
+set clock_ndr_spacing *2
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_skew 30
+set hold_margin 10
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+set sram_clock_least_shift 30
+set sram_clock_shift_max 120
+
+# ECO AND FILL
+set eco_setup_margin 5
+set filler_masters {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -1,16 +1,26 @@
 source flow/settings.tcl
+source tools/layout.tcl
 set_thread_count $threads
 
 # LIBRARIES
 # The first library sets the units (ps, fF); the SRAM's ns view goes last.
+# Stages up to placement read SS alone. From the clock tree on, a stage sets
+# corners to {slow SS fast FF} before this file, for hold at FF. The SRAM has
+# one view, read in both.
 set lib_dir $platform/lib/NLDM
-foreach vt $vt_list {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+if {![info exists corners]} { set corners {slow SS} }
+set corner_flag {}
+if {[dict size $corners] > 1} { define_corners {*}[dict keys $corners] }
+foreach {corner tag} $corners {
+  if {[dict size $corners] > 1} { set corner_flag [list -corner $corner] }
+  foreach vt $vt_list {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_flag [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty {*}$corner_flag $lib_dir/$sram_master.lib
 }
-read_liberty $lib_dir/$sram_master.lib
 
 proc read_physical {} {
   global platform vt_list sram_master

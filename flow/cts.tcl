@@ -1,0 +1,45 @@
+set corners {slow SS fast FF}
+source flow/setup.tcl
+layout_effort high
+read_db $run_dir/3_2_place.odb
+read_sdc constraints/func.sdc
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK NETS
+# ASAP7's width tables allow no double-width wire on M5 to M7, so the clock
+# rule doubles the spacing alone.
+create_ndr -name clock_spacing -spacing [list M5:M7 $clock_ndr_spacing]
+
+# CLOCK TREES
+# The tree is about 500 ps deep with the library's own choice of buffers, and
+# 5% OCV on that much latency costs port paths 75 ps. SLVT buffers shorten it.
+clock_tree_synthesis -apply_ndr full -max_skew $clock_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+assign_ndr -ndr clock_spacing -all_clocks
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# SRAM CLOCKS
+source flow/sram_clocks.tcl
+
+# REPAIR
+repair_design
+repair_timing -setup -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+write_stage 4_cts

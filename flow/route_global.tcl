@@ -1,0 +1,42 @@
+set corners {slow SS fast FF}
+source flow/setup.tcl
+read_db $run_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $run_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# CLOCK TREE ON ROUTES
+# Clock nets that detour round the crowded band between the SRAM rows spread
+# the gated branches by up to 110 ps at FF, which scan shift paths between
+# neighbouring flops cannot take. The tree is evened out on its routes first.
+even_clock_tree
+estimate_parasitics -global_routing
+
+# REPAIR
+repair_design
+repair_timing -setup -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+# ASAP7's technology LEF states no antenna rules, so the check finds nothing
+# to repair. It runs to show that.
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+write_stage 5_1_grt
