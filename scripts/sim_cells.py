@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+FLAVOUR = re.compile(r"^(.*_ASAP7_75t)_(R|L|SL)$")
+MODULE = re.compile(r"^module\s+(\w+)\b.*?^endmodule\b", re.MULTILINE | re.DOTALL)
+PRIMITIVE = re.compile(r"^primitive\s+(\w+)\b.*?^endprimitive\b", re.MULTILINE | re.DOTALL)
+DEFINED = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+
+
+def clean(text, name, clock_to_q):
+    """The kit's model under a new name, without its timing section."""
+    header, _, body = text.partition("\n")
+    header = re.sub(r"^module\s+\w+", f"module {name}", header)
+    function, marker, timing = body.partition("// Timing")
+    if not marker:
+        raise ValueError(f"{name}: no timing section to cut")
+
+    # The delayed nets are driven only by the timing checks, which are cut,
+    # so each one becomes the pin it stands for. Some of the nets that the
+    # function then uses are declared among the timing wires.
+    function = re.sub(r"\bdelayed_(\w+)", r"\1", function)
+    declared = re.compile(r"^\s*wire\b([^;]*);\n", re.MULTILINE)
+    nets = [net.strip() for group in declared.findall(function + timing) for net in group.split(",")]
+    ports = [net.strip() for group in re.findall(r"^\s*(?:input|output)\b([^;]*);", function, re.MULTILINE)
+             for net in group.split(",")]
+    nets = [net for net in dict.fromkeys(nets) if net not in ports]
+    function = declared.sub("", function)
+    wires = f"\twire {', '.join(nets)};\n" if nets else ""
+
+    # Zero-delay flops race against clock-tree buffers and gated clocks: a
+    # capture one buffer later than the launch would already see the new
+    # value. A small clock-to-output delay keeps every capture on the old one.
+    if re.search(r"\baltos_dff", function):
+        function, count = re.subn(r"^(\s*)(buf|not)\s*\((QN?),", rf"\1\2 #({clock_to_q}) (\3,",
+                                  function, flags=re.MULTILINE)
+        if count == 0:
+            raise ValueError(f"{name}: no output primitive for the clock-to-output delay")
+    return f"{header}\n{wires}{function.rstrip()}\nendmodule\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the cell models that a gate-level simulation of one netlist needs.")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--kit", required=True, help="folder of the kit's RVT Verilog models")
+    parser.add_argument("--models", nargs="*", default=[], help="the project's own models, which win")
+    parser.add_argument("--clock-to-q", default="0.02", help="ns")
+    args = parser.parse_args()
+
+    design = netlist.load(args.netlist)
+    counts, pinless = design.cells()
+
+    own = set()
+    for path in args.models:
+        with open(path) as handle:
+            own.update(DEFINED.findall(handle.read()))
+
+    modules = {}
+    primitives = {}
+    sources = sorted(glob.glob(os.path.join(args.kit, "*_RVT_*.v")))
+    if not sources:
+        sys.exit(f"sim_cells: no RVT models in {args.kit}")
+    for path in sources:
+        with open(path) as handle:
+            text = handle.read()
+        for match in MODULE.finditer(text):
+            modules[match.group(1)] = match.group(0)
+        for match in PRIMITIVE.finditer(text):
+            primitives.setdefault(match.group(1), match.group(0))
+
+    # CELLS OF THE NETLIST
+    written = []
+    empty = []
+    missing = []
+    used_primitives = set()
+    for cell in sorted(counts):
+        if cell in own:
+            continue
+        flavour = FLAVOUR.match(cell)
+        source = modules.get(f"{flavour.group(1)}_R") if flavour else None
+        if source is not None:
+            try:
+                text = clean(source, cell, args.clock_to_q)
+            except ValueError as error:
+                sys.exit(f"sim_cells: {error}")
+            used_primitives.update(name for name in primitives if re.search(rf"\b{name}\s*\(", text))
+            written.append(text)
+        elif cell in pinless:
+            empty.append(f"module {cell};\nendmodule\n")
+        else:
+            missing.append(cell)
+    if missing:
+        sys.exit("sim_cells: no model for " + ", ".join(missing))
+
+    # UDPS
+    # A sequential table may not be empty, so the kit's empty error tables
+    # get one row that keeps their output at its initial x, as an empty one would.
+    tables = []
+    for name in sorted(used_primitives):
+        text = primitives[name]
+        if re.search(r"table\s*endtable", text):
+            inputs = sum(len(line.split(",")) for line in re.findall(r"^\s*input\s+([^;]*);", text, re.MULTILINE))
+            text = re.sub(r"table\s*endtable", "table\n\t\t" + "? " * inputs + ": ? : -;\n\tendtable", text)
+        tables.append(text + "\n")
+
+    with open(args.output, "w") as handle:
+        handle.write("// Generated by scripts/sim_cells.py from the kit's RVT models; not for the repository.\n")
+        handle.write("`timescale 1ns / 1ps\n\n")
+        handle.write("\n".join(tables + written + empty))
+    print(f"sim_cells: {len(written)} cells from the kit's models, {len(empty)} empty, "
+          f"{len(own & set(counts))} of the project's own, {len(tables)} tables")
+
+
+if __name__ == "__main__":
+    main()
