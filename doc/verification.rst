@@ -82,7 +82,8 @@ Runs
      - ``+test=workload +case=workload``
      - The 4 x 2 tile with mixed modes, input never starved and output never
        stalled. Every output and the latency of every output completed by a
-       CDEF transfer. The throughput figures.
+       CDEF transfer. The cycles of every superblock (see Schedule) and the
+       throughput figures.
    * - edges
      - ``+test=edges +case=edge32``, ``edge60``, ``edge62``
      - Partial superblocks at the right and bottom edges, and three
@@ -93,16 +94,18 @@ Runs
    * - taps
      - ``+test=taps +case=taps``
      - Nonseparable units with one non-zero coefficient each, every tap and
-       every luma tap of chroma.
+       every luma tap of chroma. The schedule as in workload.
    * - rows3
      - ``+test=rows3 +case=rows3``
      - Texture in local rows 59 to 63 and luma taps of chroma across the
-       stripe edge, where pre-CDEF and CDEF rows differ.
+       stripe edge, where pre-CDEF and CDEF rows differ. The schedule as in
+       workload.
    * - stalls
      - ``+test=stalls +case=edge60 +seed=3``
      - Random gaps on all three input streams (30 to 40% of cycles, and
        bursts of 20 to 320 cycles) and random ``wb_ready`` back-pressure with
-       stalls of 50 to 650 cycles. The output must not change.
+       stalls of 50 to 650 cycles. The output must not change. Then 32
+       ``small`` and 4 ``rows3`` tiles with late boundary rows (see below).
    * - bankload
      - ``+test=bankload``
      - ``bank_a``, then a reload from ``bank_b`` and its tile. A bank load
@@ -110,7 +113,9 @@ Runs
        (``BANK_CTRL.START`` and ``STATUS.BANK_PENDING`` read 1, writes to the
        bank registers end with PSLVERR and change nothing) until the tile
        ends, and the tile must still match ``bank_a``. We pick the ``bank_b``
-       line whose entry the first superblock of ``bank_a`` uses most.
+       line whose entry the first superblock of ``bank_a`` uses most. Last, a
+       load of that entry left waiting by a tile and dropped by presetn
+       (see below).
    * - resets
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
@@ -125,6 +130,56 @@ Runs
 
 Every run also reads STATUS, ERROR and SB_DONE after each tile, and STATUS
 during the tile (ACTIVE and TILE_BUSY).
+
+Late boundary rows
+~~~~~~~~~~~~~~~~~~
+
+The stripe-boundary stores serve three kinds of access: the issue stage reads
+the rows below the edge, the boundary stream writes, and the primers read in
+the background. The picker in front of the stores must not grant a background
+read on a macro that a higher client takes in that cycle. With the sources
+never starved, the boundary writes come long before the background reads that
+could meet them, so the case runs never show such a cycle. After its
+random-gap tile the stalls run therefore holds back chosen boundary transfers
+until a chosen CDEF transfer of the same tile has been taken. ``bnd_valid``
+stays low while a transfer is held, and the other streams run without gaps.
+
+* ``small``, 32 tiles: the luma apron primer reads rows 59 and 60 once all
+  boundary rows of the superblock are written, while the chroma steps 30 and
+  31 read the rows below the edge from the same six macros. The last boundary
+  transfer is released at CDEF transfers 3 apart over Cb rows 26 to 31, then
+  over Cr rows 26 to 31.
+* ``rows3``, 4 tiles: the tap-reference primer of superblock (k, x), k of 1
+  or more, reads rows 59 and 60 of (k-1, x) as the luma pass of (k, x)
+  starts. The boundary rows of (k, x) may arrive at any time after the Cr
+  pass of (k-1, x), and their writes go to the same macros. In each tile the
+  first boundary transfer of each of the four superblocks in rows 1 and 2 is
+  released at an offset from the superblock's first CDEF transfer. The 16
+  offsets run from -40 to +20 in steps of 4.
+
+Every tile must match ``wb.hex``, and the latency is checked as in the other
+runs. The picker mutant of the Mutants section fails all four ``rows3``
+tiles, and the same mutant applied to the apron primer instead fails 6 of the
+32 ``small`` tiles.
+
+Bank load dropped by presetn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the presetn sweeps no tile is in flight, so the main domain takes the
+request within a few ``clk`` cycles and every load stands. A load is dropped
+only while it waits for a tile. At the end of the bankload run we therefore
+stage the chosen entry with every coefficient inverted, post a ``bank_b``
+tile, write ``BANK_CTRL.START`` a quarter of the way in, wait for
+``STATUS.BANK_PENDING``, and pulse presetn while the tile is still in flight.
+We require:
+
+* ``STATUS.BANK_CUT`` reads 1 and ``BANK_PENDING`` 0, ``BANK_CTRL`` reads 0
+  and ERROR shows only the case's own bits.
+* The tile in flight finishes and matches ``bank_b``. ACTIVE then falls and
+  STATUS reads ``BANK_CUT`` alone.
+* RUN = 1, without a commit, runs another ``bank_b`` tile that matches, so
+  the entry was not written. BANK_CUT is still set after it.
+* A completed load of the original line clears BANK_CUT.
 
 Resets run
 ~~~~~~~~~~
@@ -195,6 +250,8 @@ require:
    * - presetn, bank load
      - The entry is wholly old or new, and BANK_CUT is set exactly when it
        is untouched. ERROR reads 0. A later completed load clears BANK_CUT.
+       With no tile in flight every load stands, so the drop itself is
+       tested in the bankload run.
    * - both, bank load
      - The entry is wholly old or new, and the block works afterwards.
    * - rst_n, commit
@@ -264,7 +321,7 @@ Concurrent assertions hold in every run.
    * - every ready low
      - as above, from 16 cycles after the last tile ended
    * - ``wb_valid``, ``wb_data`` (all 40 bits) and the sideband held until
-     the transfer
+       the transfer
      - rst_n high
    * - readies, ``wb_valid`` and, with ``wb_valid``, the sideband known
      - after the first reset has acted
@@ -293,6 +350,22 @@ from the first CDEF transfer. Both come from the workload run, whose inputs are
 never starved and whose output is never stalled. The budget of 1,689 cycles is
 a goal for sign-off, which the bench prints but does not enforce.
 
+Schedule
+~~~~~~~~
+
+stores.rst derives the cycles of each superblock when the input is never
+starved and the output never stalled. A superblock takes the larger of its
+CDEF transfers and its windows (one a writeback transfer), and the first
+superblock row adds 80 cycles of input rows without output. The last row adds
+a set-up of 18 cycles of luma apron priming and about 11 of luma priming. In
+the workload, taps and rows3 runs, whose superblocks are all 64 rows high, the
+span of every superblock between its ``wb_last`` and the one before (the
+first from the first CDEF transfer) may exceed that figure by at most 36
+cycles. Shorter last rows are not checked, since the derivation does not cover
+them (units spends up to 67 cycles on its 8-row superblocks). On the present
+design the largest excess is 31 cycles, in superblock (1, 2) of workload and
+(3, 2) of taps, and the bench prints it as ``schedule:``.
+
 Figures
 ~~~~~~~
 
@@ -301,13 +374,13 @@ Figures
 
    * - figure
      - run
-     - value on the present design
+     - value in the bench check of runs/mutants-3.rst
    * - ``sb_cycles``
      - workload
-     - 1637
+     - 1621
    * - ``sb_cycles_max``
      - workload
-     - 1793
+     - 1763
    * - ``lanes``
      - workload
      - 4
@@ -316,10 +389,10 @@ Figures
      - 7
    * - ``tile_start_ns``, ``tile_end_ns``
      - workload
-     - 11518, 20425 (a power window without the bank loads)
+     - 13118, 21934 (a power window without the bank loads)
    * - ``idle_start_ns``, ``idle_end_ns``
      - idle
-     - 12953, 22953
+     - 14553, 24553
 
 Building and running
 --------------------
@@ -333,9 +406,13 @@ the seed of its plusargs to the simulator, else 1. The build lists are the RTL,
 our own simulation models of the SRAM and clock gate from ``sim/``, and the
 bench.
 
-The twelve runs take about 8 s together in Verilator, and the longest is the
-resets run at about 2 s. Building takes about 50 s. Both simulators give the
-same error counts on every run.
+The twelve runs took 13.6 s of CPU together in Verilator, against 10.0 s for
+the bench before the late boundary rows and the schedule check, both measured
+back to back on a machine loaded by layout runs (``runs/mutants-3.rst``). The
+longest are the stalls and resets runs at about 3 s each. The harness
+reported 15.3 s of simulation for the twelve runs in the same conditions,
+against its limit of 40 s. Building takes about 50 s. Both simulators give
+the same error counts on every run.
 
 Most loops in the bench carry Verilator's ``unroll_disable`` comment, and the
 APB bus is driven by one process. Verilator inlines every task and function
@@ -347,8 +424,8 @@ What is not checked
 
 * The values of masked-off samples.
 * That no ready depends combinationally on its own valid.
-* The test ports. ``scan_en`` and ``test_mode`` are held at 0 and
-  ``scan_out`` is not looked at.
+* The test ports, beyond the test-mode release of the resets run.
+  ``scan_en`` is held at 0 and ``scan_out`` is not looked at.
 * Reserved register bits, and writes to read-only registers, whose response
   interface.rst does not give.
 * BANK_ABORT, COMMIT_ABORT and BANK_CUT after both resets together, which
@@ -356,7 +433,9 @@ What is not checked
   the block works.
 * Reset pulses shorter than the minimum, and clock periods other than the one
   given.
-* The throughput budget, which is a sign-off goal.
+* The throughput budget, which is a sign-off goal, and the cycles of
+  superblocks less than 64 rows high.
+* The rate of the parameter port.
 * Geometries other than those of the cases and the short tile. The bench
   model covers only one-superblock tiles of a single stripe.
 
@@ -371,18 +450,97 @@ in its high bits, readies checked only once the reset trees had settled, and
 no run with ``test_mode`` high. The second run caught 27 of 30 and 16 of 20
 (bars 26 and 14), and coverage passed its line and branch bars.
 
-These mutants still survive. None has been analysed in full, so each stays
-listed here until a test catches it or a proof shows it changes no output:
+The seven survivors of the second run are answered below. Each was applied
+by hand to a copy of the RTL, and the bench was run against the copy
+(``runs/mutants-3.rst``). With the bench as it stood before these changes,
+a copy that prints every change of the handshake signals (not committed) also
+compared the port activity of every run, cycle by cycle, with that of the
+real RTL. The
+harness names the picker mutant by its line only, and its netlist shows the
+change on client 5 alone. Applied to every client, the same change fails
+every case run.
 
-* window issue, ``pass_mark`` increment constant
-  (``lr_window_issue.sv``, ``cur_mark[9:7] + 3'd1``);
-* stripe-store request picker, busy macro not excluded
-  (``lr_window_pick.sv``, ``!busy_all[macro[c]]``);
-* line copy, ``inflight`` inverted in ``pending`` (``lr_window_copy.sv``);
-* parameter FIFO, ``prm_ready`` after an accepted word
-  (``lr_param.sv``); its likely effect is a one-cycle gap between parameter
-  words, and the bench does not time the parameter port;
-* window issue, ``advance`` stuck at 1 and ``next_holds`` with the staged
-  valid stuck at 1 (``lr_window_issue.sv``);
-* CDEF input, ``done`` cleared on every restart (``lr_window_input.sv``).
+.. list-table::
+   :header-rows: 1
 
+   * - mutant
+     - effect at the ports
+     - answer
+   * - window issue, ``pass_mark`` increment constant 1 to 0
+       (``lr_window_issue.sv``, ``cur_mark[9:7] + 3'd1``)
+     - ``pass_mark`` lags one pass, so the apron primers and the parameter
+       pops wait a pass longer. Superblocks of the last row take 17 to 34
+       cycles more (workload: 1,662, 1,681, 1,680 and 1,794).
+     - caught by the schedule check in workload, taps and rows3
+   * - stripe-store picker, busy macro not excluded for client 5, the
+       tap-reference primer in its main phase (``lr_window_pick.sv`` in
+       ``u_stripe_pick``)
+     - A tap-reference read granted on a macro that a boundary write takes
+       in that cycle does not happen, and the primer takes the port's read
+       data of that cycle, so the tap rows of chroma go wrong.
+     - caught by the late boundary rows of ``rows3`` in stalls
+   * - line copy, ``inflight`` inverted in the ``pending`` condition
+       (``lr_window_copy.sv``)
+     - The copy starts its line-buffer write in the cycle the third read
+       returns instead of the cycle after. The rows are taken at the same
+       edge, so the written data are the same. A superblock of a
+       single-column tile ends one cycle earlier (bankload: 1,791 cycles
+       against 1,792).
+     - not caught; the faster copy is a valid design (see below)
+   * - parameter FIFO, ``prm_ready`` after an accepted word stuck at 0
+       (``lr_param.sv``)
+     - ``prm_ready`` falls for one cycle after every transfer, so a word is
+       taken every second cycle. The FIFO still fills to six words.
+     - not caught; interface.rst gives the port no rate (see below)
+   * - window issue, ``advance`` with ``head_valid`` stuck at 1
+       (``lr_window_issue.sv``)
+     - none
+     - equivalent (see below)
+   * - window issue, ``next_holds[0]`` with ``staged_valid[0]`` stuck at 1
+       (``lr_window_issue.sv``)
+     - none found
+     - not caught and not proved (see below)
+   * - CDEF input, ``done`` never set (``lr_window_input.sv``)
+     - none
+     - equivalent (see below)
+
+The copy and parameter mutants change only when things happen, and in the
+direction that interface.rst allows. A ready may fall at any time, and
+nothing fixes the cycles of a single-column superblock or the rate of the
+parameter port. A check that caught them would pin the present design's
+cycles rather than the specification, so we leave them.
+
+``advance`` with ``head_valid`` stuck at 1 changes nothing. While the step
+queue is empty the item pointer is 0, since every way out of a valid head
+(a pop or a restart) clears it. ``head_ok_late`` is then 0 as well, because it
+is registered from ``head_valid`` and a pop with no next step loads 0. The
+other term needs a CDEF transfer that completes a window, and ``cdef_ready``
+for it was decided in the cycle before from a match that needs a valid step.
+So ``advance`` is 0 whenever ``head_valid`` is 0.
+
+``done`` never set changes nothing either. After the tile's last CDEF
+transfer the position registers step on to row 0 of the next superblock, as
+they do in the real RTL, and ``done`` only clears ``here_valid`` and
+``after_valid``. These reach nothing but the ``cdef_ready`` decision, which
+also needs a queued step at that position. The queue holds only steps of the
+tile's last superblock, whose superblock parity differs, and row 0 is not
+one of the rows (luma 61 to 63, chroma 30 and 31) that are taken without a
+window. ``cdef_ready`` therefore stays low until the restart at the end of
+the tile clears the position.
+
+``next_holds[0]`` with the staged valid stuck at 1 could act only after
+rst_n. ``next_holds`` counts only while the head step is at its last item,
+and the staging read then in flight, if any, is the next step's. The staged
+word and its tag change at the same edge, and a staging read goes out only
+for an address other than the tag, so during that read the tag does not
+name the next step's word. rst_n clears the valid flag but not the tag. If the first staging read after the reset is for the word that the tag
+still names, and is still in flight when the head step reaches its last
+item, the next step could start on the old word. The read goes out as soon
+as the step enters the queue, several items earlier, and we found no run
+that reaches the case. rst_n at eight points of the workload tile (a probe
+run, not part of the bench) also gave the same port activity as the real
+RTL. It stays a survivor.
+
+The third run (``runs/mutants-3.rst``) caught 29 of 30 and 16 of 20. Coverage
+reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
+``BANK_CUT`` branch of ``lr_apb_main.sv``.

@@ -12,6 +12,9 @@ module reedmace_lr_tb;
   localparam int PICTURE  = 64;            // largest picture the bench model rebuilds
   localparam int NEVER    = 32'h7fff_ffff;
   localparam logic [23:0] NO_INDEX = 24'hFF_FFFF;
+  localparam int SB_MAX = 256;
+  localparam int HOLD_MAX = 8;
+  localparam int SETUP_CYCLES = 36;        // last-row set-up allowed by the schedule check
 
   // REGISTER MAP
   localparam logic [11:0] ID_REG         = 12'h000;
@@ -178,6 +181,8 @@ module reedmace_lr_tb;
   int         geo_cdef = 0;
   int         geo_bnd = 0;
   int         geo_sbs = 0;
+  int         geo_cdef_first [0:SB_MAX-1];  // first CDEF transfer of each superblock
+  int         geo_bnd_first [0:SB_MAX-1];   // first boundary transfer, or -1
 
   // BENCH MODEL
   int           picture [3][PICTURE][PICTURE];
@@ -211,6 +216,9 @@ module reedmace_lr_tb;
   int          bnd_pause = 0;
   int          prm_pause = 0;
   int          wb_pause = 0;
+  int          bnd_holds = 0;              // boundary transfers of a tile held back
+  int          bnd_hold [0:HOLD_MAX-1];
+  int          bnd_release [0:HOLD_MAX-1]; // until this CDEF transfer of the tile has been taken
   bit          wb_stalls = 1'b0;
   bit          wb_hold = 1'b0;
   int unsigned cdef_random = 1;
@@ -239,6 +247,7 @@ module reedmace_lr_tb;
   real tile_last_ns = 0.0;
   int  sb_mark = 0;
   int  sb_longest = 0;
+  int  sb_span [0:SB_MAX-1];               // cycles of each superblock of the last tile
   int  sb_done_expected = 0;
   bit  sb_done_known = 1'b1;
 
@@ -359,10 +368,19 @@ module reedmace_lr_tb;
   end
 
   // BOUNDARY DRIVER
+  function automatic bit boundary_held();
+    if (bnd_holds == 0 || bnd_sent / bnd_count != cdef_sent / cdef_count) return 1'b0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < bnd_holds; index++) begin
+      if (bnd_sent % bnd_count == bnd_hold[index] && cdef_sent % cdef_count < bnd_release[index]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   always @(negedge clk) begin
     if (!(bnd_valid && bnd_shown == bnd_sent)) begin
       bnd_valid = 1'b0;
-      if (bnd_sent < bnd_posted) begin
+      if (bnd_sent < bnd_posted && !boundary_held()) begin
         if (bnd_pause > 0) begin
           bnd_pause--;
         end else begin
@@ -526,6 +544,7 @@ module reedmace_lr_tb;
     // SUPERBLOCK TIMING
     if (wb_last) begin
       if (cycle - sb_mark > sb_longest) sb_longest = cycle - sb_mark;
+      if (geo_sb[position] < SB_MAX) sb_span[geo_sb[position]] = cycle - sb_mark;
       sb_mark = cycle;
     end
 
@@ -1070,6 +1089,10 @@ module reedmace_lr_tb;
       for (int x = 0; x < columns; x++) begin
         h = smaller(64, height - 64 * k);
         w = smaller(64, width - 64 * x);
+        if (geo_sbs < SB_MAX) begin
+          geo_cdef_first[geo_sbs] = geo_cdef;
+          geo_bnd_first[geo_sbs] = (h >= 62) ? geo_bnd : -1;
+        end
 
         geo_cdef += h * w / 4 + h * w / 8;
         if (geo_cdef <= CDEF_MAX) geo_cdef_last[geo_cdef - 1] = 1'b1;
@@ -1545,6 +1568,53 @@ module reedmace_lr_tb;
     outcome = dual_main_ok ? 0 : (dual_alt_ok ? 1 : -1);
   endtask
 
+  // SCHEDULE
+  // stores.rst: with the input never starved and the output never stalled, a superblock takes the larger of its
+  // CDEF transfers and its windows, plus 80 cycles of input rows without output in the first superblock row. The
+  // last row adds a set-up of 18 cycles of luma apron priming and about 11 of luma priming, for which we allow
+  // SETUP_CYCLES. The derivation holds for superblocks of full height only, so tiles with a short last row are
+  // not checked. The first superblock counts from the first CDEF transfer.
+  task automatic check_schedule();
+    int windows [0:SB_MAX-1];
+    int columns;
+    int h;
+    int w;
+    int sb;
+    int bound;
+    int setup;
+    int worst;
+    int worst_sb;
+    columns = (tile_width + 63) / 64;
+    if (sb_count > SB_MAX) begin
+      note_error($sformatf("schedule: %0d superblocks, more than the bench keeps", sb_count));
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (sb = 0; sb < sb_count; sb++) windows[sb] = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < wb_count; index++) windows[geo_sb[index]]++;
+    worst = -NEVER;
+    worst_sb = 0;
+    /*verilator unroll_disable*/
+    for (sb = 0; sb < sb_count; sb++) begin
+      h = smaller(64, tile_height - 64 * (sb / columns));
+      w = smaller(64, tile_width - 64 * (sb % columns));
+      bound = windows[sb] + ((sb < columns) ? 80 : 0);
+      if (h * w / 4 + h * w / 8 > bound) bound = h * w / 4 + h * w / 8;
+      setup = sb_span[sb] - bound;
+      if (setup > worst) begin
+        worst = setup;
+        worst_sb = sb;
+      end
+      if (setup > SETUP_CYCLES) begin
+        note_error($sformatf("superblock (%0d, %0d) took %0d cycles, %0d over the larger of its CDEF transfers and windows (at most %0d allowed)",
+                             sb / columns, sb % columns, sb_span[sb], setup, SETUP_CYCLES));
+      end
+    end
+    $display("schedule: %0d superblocks, at most %0d cycles over the larger of CDEF transfers and windows (superblock (%0d, %0d))",
+             sb_count, worst, worst_sb / columns, worst_sb % columns);
+  endtask
+
   // RUNS
   task automatic run_case(input bit latency);
     start_up();
@@ -1556,6 +1626,7 @@ module reedmace_lr_tb;
     wait_outputs(wb_count / 8, "first outputs");
     poll_register(STATUS_REG, ACTIVE | TILE_BUSY, ACTIVE | TILE_BUSY, 4, "STATUS during the tile");
     wait_tiles(1, "tile");
+    if (latency && tile_height % 64 == 0) check_schedule();
     check_after_tile(ACTIVE, case_errors, "after the tile");
   endtask
 
@@ -1592,6 +1663,71 @@ module reedmace_lr_tb;
     prm_gap = 40;
     wb_stalls = 1'b1;
     run_case(1'b0);
+    late_boundary_tiles();
+  endtask
+
+  // LATE BOUNDARY ROWS
+  // Each boundary transfer in the hold table waits until a given CDEF transfer of its tile has been taken. This
+  // moves the boundary writes and the background reads of the stripe-boundary stores against each other.
+  task automatic late_boundary_tiles();
+    int luma;
+    int chroma_row;
+    int offset;
+    cdef_gap = 0;
+    bnd_gap = 0;
+    prm_gap = 0;
+    cdef_pause = 0;
+    bnd_pause = 0;
+    prm_pause = 0;
+    wb_stalls = 1'b0;
+    check_latency = 1'b1;
+
+    // apron rows above the edge against the chroma steps 30 and 31
+    restart_streams();
+    load_case("small");
+    load_case_banks();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    luma = tile_width * tile_height / 4;
+    chroma_row = tile_width / 8;
+    bnd_holds = 1;
+    bnd_hold[0] = bnd_count - 1;
+    /*verilator unroll_disable*/
+    for (int plane = 0; plane < 2; plane++) begin
+      /*verilator unroll_disable*/
+      for (int position = 26 * chroma_row; position < 32 * chroma_row; position += 3) begin
+        bnd_release[0] = luma + plane * tile_height / 2 * chroma_row + position;
+        post_tile();
+        wait_tiles(tiles_posted, $sformatf("small tile with its last boundary transfer at CDEF transfer %0d",
+                                           bnd_release[0]));
+      end
+    end
+    check_after_tile(ACTIVE, case_errors, "after the late boundary rows of small");
+
+    // tap references of the superblock above against the boundary writes
+    restart_streams();
+    load_case("rows3");
+    load_case_banks();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    offset = -40;
+    /*verilator unroll_disable*/
+    for (int tile = 0; tile < 4; tile++) begin
+      bnd_holds = 0;
+      /*verilator unroll_disable*/
+      for (int sb = (tile_width + 63) / 64; sb < sb_count; sb++) begin
+        if (geo_bnd_first[sb] >= 0 && bnd_holds < HOLD_MAX) begin
+          bnd_hold[bnd_holds] = geo_bnd_first[sb];
+          bnd_release[bnd_holds] = geo_cdef_first[sb] + offset;
+          bnd_holds++;
+          offset += 4;
+        end
+      end
+      post_tile();
+      wait_tiles(tiles_posted, "rows3 tile with late boundary rows");
+    end
+    bnd_holds = 0;
+    check_after_tile(ACTIVE, case_errors, "after the late boundary rows of rows3");
   endtask
 
   // BANK LOAD RUN
@@ -1664,6 +1800,28 @@ module reedmace_lr_tb;
     check_after_tile(ACTIVE, case_errors, "after bank_b");
     apb_read(STATUS_REG, data);
     if (data & BANK_CUT) note_error("STATUS.BANK_CUT is set without any presetn");
+
+    // A load that waits for the tile in flight is dropped by presetn and sets BANK_CUT. The staged entry has
+    // every coefficient inverted, so the bank_b tiles show whether it was written.
+    stage_bank_line({line[131:117], ~line[116:0]});
+    post_tile();
+    wait_outputs(wb_seen + wb_count / 4, "bank_b tile before presetn");
+    apb_write(BANK_CTRL_REG, 32'h1, 1'b0);
+    poll_register(STATUS_REG, BANK_PENDING | TILE_BUSY, BANK_PENDING | TILE_BUSY, 4, "STATUS.BANK_PENDING before presetn");
+    pulse_resets(1'b0, 1'b1, 1);
+    poll_register(STATUS_REG, BANK_CUT | BANK_PENDING, BANK_CUT, 6, "STATUS.BANK_CUT after presetn");
+    expect_register(BANK_CTRL_REG, 32'h1, 32'h0, "BANK_CTRL after presetn");
+    expect_register(ERROR_REG, ERROR_BITS, case_errors, "ERROR after presetn");
+    if (tiles_done == tiles_posted) note_error("the bank_b tile ended before presetn was checked");
+    wait_tiles(tiles_posted, "bank_b tile through presetn");
+    poll_register(STATUS_REG, STATUS_BITS, BANK_CUT, 10, "STATUS after the tile through presetn");
+    write_run(1'b1);
+    post_tile();
+    wait_tiles(tiles_posted, "bank_b tile after the dropped load");
+    check_after_tile(ACTIVE | BANK_CUT, case_errors, "after the dropped load");
+    bank_load(line);
+    bank_settle();
+    poll_register(STATUS_REG, BANK_CUT, 32'h0, 6, "STATUS.BANK_CUT after a completed load");
   endtask
 
   // ERROR RUN
