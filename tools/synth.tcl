@@ -61,7 +61,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # inputs here. A zero latency ends the estimate of the tree.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist -flat -paths $out_dir/synth.v
