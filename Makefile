@@ -26,7 +26,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 FILE_LIST := $(SYNTH_DIR)/files.f
 
-SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/clocks.sdc constraints/common.sdc
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
 

@@ -31,7 +31,7 @@ report_worst_slack -min
 source flow/sram_clocks.tcl
 
 # REPAIR
-repair_design
+repair_design_rules
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -53,6 +53,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SRAM COLUMNS
 # Columns pair face to face: the west one of a pair is mirrored (MY) so that
 # both pin edges face the channel between them, and pairs stand back to back.
+# Back-to-back SRAMs 0.02 um apart broke the M4 spacing between their
+# obstructions, so pairs stand a gap apart.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [$inst getName] }
@@ -68,7 +70,7 @@ foreach {group pattern columns} $sram_groups {
     error "SRAM group $group: [llength $members] instances for $columns columns"
   }
   foreach {north south} $members {
-    set pair_x [expr {$core_x0 + ($column / 2) * ceil((2 * $sram_width + $channel_width) / 0.108) * 0.108}]
+    set pair_x [expr {$core_x0 + ($column / 2) * ceil((2 * $sram_width + $channel_width + $pair_gap) / 0.108) * 0.108}]
     if {$column % 2 == 0} {
       set x $pair_x
       set orient MY

@@ -5,8 +5,7 @@ set_parasitics
 estimate_parasitics -placement
 
 # DESIGN RULES
-# scan_en is under case analysis in every mode, so its tree needs -case_ports.
-repair_design -case_ports
+repair_design_rules
 detailed_placement
 
 # TIMING

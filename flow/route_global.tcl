@@ -21,7 +21,7 @@ even_clock_tree
 estimate_parasitics -global_routing
 
 # REPAIR
-repair_design
+repair_design_rules
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

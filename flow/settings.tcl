@@ -18,6 +18,7 @@ set utilization_target 0.62
 set aspect_ratio 1.6
 set core_margin 2.16
 set channel_width 8.1
+set pair_gap 0.54
 set macro_halo 0.54
 set mouth_depth 4.32
 

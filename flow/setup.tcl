@@ -50,3 +50,14 @@ proc set_parasitics {} {
 
 set run_dir $::env(FLOW_RUN)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* *DC_ASAP7*}
+
+# scan_en and test_mode are constant under case analysis in every mode, and
+# design-rule repair passes constant nets by. It runs with the case analysis
+# lifted, so that the scan enable and clock-gate test enable trees are
+# buffered for slew too.
+proc repair_design_rules {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+}
