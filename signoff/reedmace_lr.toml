@@ -2,14 +2,16 @@ include = "signoff/reedmace_lr.limits.toml"
 design = "design.json"
 
 # The layout stage to judge; the routed one unless named on the command line
-# (-D stage=3_2_place), as for checks of the netlist before routing.
+# (-D stage=3_2_place), as for checks of the netlist before routing. The run
+# folder can be moved the same way (-D run=build/trial).
 [vars]
 stage = "6_final"
+run = "build/flow/run"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/run/$stage.def"
-gds = "build/flow/run/6_final.gds"
+def = "$run/$stage.def"
+gds = "$run/$stage.gds"
 
 # MODES
 [[mode]]
@@ -45,6 +47,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "prm_data[121]", "prm_data[122]", "prm_data[123]", "prm_data[124]", "prm_data[125]", "prm_data[126]", "prm_data[127]"]
+reason = "APB addresses are word aligned, so bits 1:0 are ignored, and bits 127:121 of the parameter word are reserved"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -71,15 +79,27 @@ reason = "under test_mode the reset synchronizers pass the pins straight to the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.*"]
+from = ["u_apb_regs.*", "rst_tree_apb_*"]
 to = ["u_apb_regs.u_main.u_sync_*"]
-reason = "APB reset, RUN and the commit and bank-load requests, each a level held until acknowledged, enter clk through two-stage synchronizers"
+reason = "the APB reset tree's last level, RUN and the commit and bank-load requests, each a level held until acknowledged, enter clk through two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.u_main.*"]
 to = ["u_apb_regs.u_sync_*"]
 reason = "acknowledges, main reset, status levels, error bits, the committed configuration and the Gray-coded superblock count enter pclk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.width*", "u_apb_regs.height*", "u_apb_regs.qset*"]
+to = ["u_apb_regs.u_main.cfg_*"]
+reason = "WIDTH, HEIGHT and QSET stay unchanged while a commit is pending; the main side loads them on the commit request that u_main.u_sync_commit_request brings across"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.bank_entry*", "u_apb_regs.bank_mask*", "u_apb_regs.bank_data*"]
+to = ["u_apb_regs.u_main.bank_*"]
+reason = "the staged bank entry, mask and data stay unchanged while a bank load is pending; the main side loads them on the bank request that u_main.u_sync_bank_request brings across"
 
 # SCAN
 [[inserted]]
