@@ -51,10 +51,10 @@ proc routed_nets {} {
 }
 
 # CONSTRAINTS
-# A mode's SDC is read with the timer's messages captured and every object
-# query watched. The result lists each warning or error and each query that
-# matched nothing, and ::constraint_faults keeps it by mode. The messages are
-# printed again after the read, so a check's log reads as before.
+# The object queries are wrapped while a mode's SDC is read, because one
+# that matches nothing under -quiet leaves no message and most commands take
+# its empty result without a word. The faults (each warning or error and each
+# empty query) are returned and kept in ::constraint_faults by mode.
 set object_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
   all_inputs all_outputs all_clocks}
 
