@@ -321,7 +321,8 @@ run_check "flow gate" {
     set listed 0
     set file [open $pending_file]
     foreach row [split [read $file] \n] {
-      if {[lindex [regexp -inline {^\S+} $row] 0] eq $key} { set listed 1 }
+      set row_key [lindex [regexp -inline {^\S+} $row] 0]
+      if {$row_key eq $key || [string match $key:* $row_key]} { set listed 1 }
     }
     close $file
     set details {}
