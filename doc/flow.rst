@@ -3,8 +3,9 @@ Reedmace-LR implementation flow
 
 ``reedmace_lr`` is hardened flat in ASAP7 at 680 ps (SS, 0.63 V, 100 C)
 with sixteen ``fakeram_256x128`` SRAMs. The flow runs from the RTL of
-``design.json`` through synthesis, floorplan, power grid, scan insertion and
-placement. Every stage writes a database and a DEF under ``build/flow/run``,
+``design.json`` through synthesis, floorplan, power grid, scan insertion,
+placement, clock trees, routing, an ECO stage, fill and the GDS merge. Every
+stage writes a database and a DEF under ``build/flow/run``,
 and ``make`` reruns a stage only when the contents of its inputs change. The
 tools behind each step are listed in ``tools/README.rst``.
 
@@ -29,9 +30,27 @@ Stages
      - ``3_1_global``: global placement, register copies, scan chains,
        spares, port buffers; ``3_2_place``: design-rule and timing repair,
        detailed placement
+   * - ``make cts``
+     - ``flow/cts.tcl``, ``flow/sram_clocks.tcl``
+     - ``4_cts``: clock trees, SRAM clock delays, repair at SS and FF
+   * - ``make route-global``
+     - ``flow/route_global.tcl``
+     - ``5_1_grt``: global route, tree evened on its routes, repair
+   * - ``make route``
+     - ``flow/route.tcl``
+     - ``5_2_route``: detailed route, router clean-up
+   * - ``make eco``
+     - ``flow/eco.tcl``
+     - ``5_3_eco``: setup and hold repair on extracted wires, rerouted
+   * - ``make final``
+     - ``flow/final.tcl``
+     - ``6_final``: fill, router check, final DEF and netlist
+   * - ``make gds``
+     - ``flow/gds.py``
+     - ``6_final.gds``, the cells' layouts merged, the SRAMs as outlines
    * - ``make picture``
      - ``flow/picture.tcl``
-     - ``doc/layout.png``
+     - ``doc/layout.png`` of the final layout
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
      - floorplan and scan targets on both DEFs
@@ -65,7 +84,7 @@ limit of 32%.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. Each scan flop counts at the
+The core is sized from the synthesized netlist (figures of run route-2). Each scan flop counts at the
 size of its scan twin, so that the floorplan database after the swap stands
 at the starting utilization:
 
@@ -75,19 +94,19 @@ at the starting utilization:
    * - figure
      - value
    * - standard cells
-     - 17,799.7 um2
-   * - scan growth, 27,163 flops at 0.073 um2
-     - 1,982.9 um2
+     - 17,782.5 um2
+   * - scan growth, 27,802 flops at 0.073 um2
+     - 2,029.5 um2
    * - SRAMs, 16 x 16.72 x 84.0 um
      - 22,471.7 um2
    * - core at 62%
-     - 68,152 um2
+     - 68,200 um2
    * - core width, sqrt(1.6 x area), in steps of 0.108 um
-     - 330.156 um
+     - 330.372 um
    * - core height, area / width, in steps of 2.16 um
      - 207.360 um
    * - die, with a 2.16 um margin
-     - 334.476 x 211.680 um
+     - 334.692 x 211.680 um
 
 Widths step by two sites (three M3 tracks) and heights by eight rows (45 M4
 tracks), so that rows, tracks and the SRAM pins stay in step, and the
@@ -101,7 +120,8 @@ stores (one) and the coefficient banks (two). The script finds them by
 master and instance name, with one pattern a group. Columns pair face to
 face: the west column of a pair is mirrored (MY) and the east one is not
 (R0), so both pin edges face an 8.12 um channel, and pairs stand back to
-back. The block ends at x = 168.5 um, 51% of the core. The band between the
+back 0.54 um apart (less left M4 spacing broken between the SRAMs'
+obstructions). The block ends at x = 170.1 um, 51% of the core. The band between the
 two rows is 39.4 um high and carries the west inputs east over the
 SRAMs' M1 to M4 obstruction.
 
@@ -156,9 +176,53 @@ Clocks
 
 ``clk`` and ``pclk`` are timed as ideal clocks up to placement. The port
 budgets use the mean clock arrival (``at_mean_arrival``), which turns into a
-reference pin once the tree exists. Clocks and their crossings are set in
-``constraints/``: one file a mode on shared clock and interface files. The
-clock tree, and with it hold repair, comes with the routing stage.
+reference pin once the tree exists, so every stage from the tree on reads
+the constraints again after setting ``clock_tree_built``. Clocks and their
+crossings are set in ``constraints/``: one file a mode on shared clock and
+interface files. Stages from the tree on read the FF Liberty beside SS, and
+hold is repaired at FF with a 10 ps margin.
+
+The trees are built of SLVT buffers (BUFx4 to BUFx24), with a skew limit of
+30 ps, the limit on the port registers' spread. ASAP7's width tables allow
+no double-width wire on M5 to M7, so the clock nets above the leaves get a
+non-default rule of double spacing alone. The library's own buffer choice
+gave 14 levels and 500 ps of latency, and 5% OCV on that cost the port
+paths about 75 ps (run route-1).
+
+The tree builder clocks the SRAMs as its registers, which left the bank
+address paths 50 ps short while the bank reads had 150 ps to spare.
+``flow/sram_clocks.tcl`` moves each SRAM's clock later by delay buffers at
+its pin, by half the gap between its worst output and input slack. The
+banks get two or three buffers (about 100 ps), the window stores none.
+Shifts under 30 ps are left out, since one buffer adds 40 to 60 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M5 to M7. Global route evens the
+clock tree on its routes before repair: without it, the gated branches in
+the band between the SRAM rows spread by 110 ps at FF and hold repair there
+failed for want of room (run route-1). The ECO stage extracts the routed
+design, repairs setup and hold, and reroutes what changed. ASAP7's
+technology LEF states no antenna rules, so ``check_antennas`` runs at each
+routing stage and finds nothing to repair. Fill cells of all three Vt
+flavours follow the route, and the router's check runs once more on the
+filled layout.
+
+The design-rule repair of every stage lifts the case analysis on
+``scan_en`` and ``test_mode`` for its run, because repair passes constant
+nets by, and the clock gates' test enable inputs were left with 345 ps of
+slew against a 320 ps limit.
+
+GDS
+---
+
+``flow/gds.py`` streams the final DEF with KLayout, using the platform's
+layer map and naming every LEF, and merges the cells' layouts as instances.
+The SRAMs have no layout and stay as cells of their outline. The script
+reads the written file back and fails unless every component, via and cell
+master of the DEF is there. The top's pin shapes are also drawn on the
+drawing datatype, which the DRC deck reads.
 
 Scan
 ----
@@ -202,7 +266,8 @@ along the east face of the SRAM block made timing worse (bank address from
 Placed timing
 -------------
 
-Placed timing at SS, with scan flops, clock gates, 5% derates, 10% on the
+Placed timing of the runs up to place-1 (later runs are in ``runs/``) at SS,
+with scan flops, clock gates, 5% derates, 10% on the
 SRAMs and 20 ps setup uncertainty, ideal clocks and wires estimated from the
 placement (func mode):
 
@@ -233,13 +298,13 @@ placement (func mode):
      - -130
      - -221
      - -13,667
-   * - current RTL (synthesis aim 751 ps)
+   * - RTL of run place-1 (synthesis aim 751 ps)
      - -64
      - -229
      - -24,574
 
 The rows before the last are of earlier versions of the RTL. Worst path of
-each filter stage on the current one:
+each filter stage in run place-1:
 
 .. list-table::
    :header-rows: 1

@@ -419,6 +419,50 @@ APB bus is driven by one process. Verilator inlines every task and function
 at each call and unrolls short loops, and without these measures the bench
 alone grew to 50 MB of C++.
 
+Netlist simulations
+-------------------
+
+Four more benches run on the final netlist from ``make signoff``. The cells
+come from the platform's Verilog, renamed for the L and SL flavours, or
+from the SEQ Liberty for the flops, and the SRAMs and clock gates from our
+own models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - result on the layout of run route-2
+   * - ``scan-shift``
+     - Each chain is traced from its ``scan_in`` through buffers and
+       inverters, and a random pattern is shifted through all eight at 5 ns
+       with ``scan_en`` and ``test_mode`` high. Every bit must leave
+       ``scan_out`` after the traced length, with the traced inversion.
+     - pass, 8,328 cycles, no bit lost
+   * - ``reset-four-state``
+     - The four-state simulator starts the netlist from X, holds both resets
+       for 300 ns and releases them. From 43.5 ns on, ``cdef_ready``,
+       ``bnd_ready``, ``prm_ready``, ``wb_valid``, ``wb_last``, ``wb_eol``,
+       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` must never be
+       unknown. ``wb_data``, ``wb_mask``, ``wb_plane`` and ``scan_out`` are
+       only counted, since they carry unreset data.
+     - pass (the first run found ``wb_last`` and ``wb_eol`` unknown, which
+       the RTL now resets)
+   * - ``netlist-latency``
+     - The workload run on the routed netlist must print the same
+       ``FIGURE latency`` as on the RTL.
+     - pass, 7 and 7
+   * - ``idle-power``
+     - The switching activity of the idle window of run idle and of the
+       tile window of run workload, both on the routed netlist, gives the
+       standard-cell power of each at TT with extracted wires and the clock
+       tree. Idle must stay at most 15% of full load.
+     - pass, 1.589 mW against 78.408 mW (2.03%)
+
+Each was seen to fail on a bad input: a broken or swapped chain link, a
+register whose reset path is cut, a changed latency figure, and the
+full-load activity given as the idle one.
+
 What is not checked
 -------------------
 

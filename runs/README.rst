@@ -1,10 +1,19 @@
 Runs
 ====
 
+The RTL is frozen from commit ee25333 on: the routed runs route-2 and
+signoff-1 called for no RTL change after it but one open item. The
+synchronized main reset flag drives 52 sinks, and a synchronizer stage may
+not be copied, so meeting the 32-sink limit there needs a register level
+after the synchronizer in the RTL; it stays listed in signoff/pending until
+that change has its reason in a review. Any later change needs a reason
+from a report, a review or a failing test.
+
 One line a run that decided something. Stage is the last stage reached;
-timing is setup at SS in ``func`` (ideal clocks before the tree), in ps.
-Hold, overflow and DRC need the clock tree and routing, which no run has
-reached yet. Area is the die.
+timing is setup at SS in ``func`` (ideal clocks before the tree), in ps, and
+hold is at FF. Both are the layout tool's up to the ECO, and sign-off's in
+run signoff-1. Overflow is the global route's (gcell edges short of tracks),
+DRC the router's markers at the end. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +51,58 @@ reached yet. Area is the die.
      - not run
      - 334.476 x 211.680
      - place-2.rst
+   * - route-1, library tree
+     - 7ef77ea, working tree
+     - clock tree
+     - -50.9
+     - -45,655
+     - +4,193
+     - +1.2
+     - not run
+     - not run
+     - 334.476 x 211.680
+     - route-1.rst
+   * - route-1, SLVT tree
+     - working tree
+     - detailed route
+     - -27.7
+     - 
+     - 
+     - -37.6
+     - 1
+     - 30
+     - 334.476 x 211.680
+     - route-1.rst
+   * - route-1, tree evened
+     - working tree, RTL of ee25333 in part
+     - GDS
+     - +6.0
+     - 0
+     - 
+     - +10.1
+     - 0
+     - 6 (M4 spacing between SRAMs)
+     - 334.476 x 211.680
+     - route-1.rst
+   * - route-2
+     - 9da22ba
+     - GDS
+     - -11.1
+     - -601
+     - 
+     - +3.6
+     - 0
+     - 0
+     - 334.692 x 211.680
+     - route-2.rst
+   * - signoff-1
+     - c3c98b3
+     - whole sign-off run
+     - -16.3
+     - -748
+     - 
+     - +3.4
+     - 
+     - see signoff-1.rst
+     - 334.692 x 211.680
+     - signoff-1.rst
