@@ -9,6 +9,10 @@ after the synchronizer in the RTL; it stays listed in signoff/pending until
 that change has its reason in a review. Any later change needs a reason
 from a report, a review or a failing test.
 
+``signoff.csv`` holds the main figures of run signoff-1, written by
+``signoff run signoff/reedmace_lr.toml -j 4 --record``; sign-off's record
+check holds later whole runs to it.
+
 One line a run that decided something. Stage is the last stage reached;
 timing is setup at SS in ``func`` (ideal clocks before the tree), in ps, and
 hold is at FF. Both are the layout tool's up to the ECO, and sign-off's in
