@@ -41,7 +41,11 @@ are gone. The open items are below.
      - the comparison found no partner for 66 layout copies of
        ``u_output.read_slot`` and ``u_window.u_kept.inflight``, and every
        difference comes through them; ``equiv`` (final against synthesized
-       netlist, copies paired) passed
+       netlist, copies paired) passed. A later ``--only rtl`` run with
+       both registers under ``[[retimed]]`` passed the register item, but
+       its random runs reported 998 differences in cycle 0, in classifier
+       registers that no copy feeds; not yet analysed, so the entry was
+       taken out again
 
 .. code-block:: text
 

@@ -53,15 +53,6 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "prm_data[121]", "prm_data[122]", "prm_data[123]", "prm_data[124]", "prm_data[125]", "prm_data[126]", "prm_data[127]"]
 reason = "APB addresses are word aligned, so bits 1:0 are ignored, and bits 127:121 of the parameter word are reserved"
 
-# REGISTER COPIES
-# Placement copies registers that drive over 32 sinks, under the name of the
-# source with _copyN. The RTL comparison leaves these two without a partner;
-# the final netlist is proved equal to the synthesized one (equiv, and the
-# flow's own equivalence check) with each copy paired with its source.
-[[retimed]]
-registers = ["u_output.read_slot", "u_window.u_kept.inflight"]
-reason = "layout copies of these registers, named <register>_copyN, drive parts of their sinks; what they feed rests on the random runs"
-
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
