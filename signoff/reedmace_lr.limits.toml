@@ -71,3 +71,10 @@ max = 6758
 [[goal]]
 figure = "bench_latency"
 max = 15
+
+# Outline fixed at RTL freeze: 62% starting utilization of the frozen netlist
+# (core 68,506 um2 at about 1.6:1, die 334.7 x 211.7 um = 70,848 um2), about 1% either way
+[[goal]]
+figure = "die_area_um2"
+min = 70000
+max = 71600
