@@ -109,8 +109,14 @@ main reset. We handle both jumps in the same way.
   since it cannot jump before that). The acknowledge rises a cycle after the
   jump, so any sample that sees it took settled bits.
 * In a main reset, the flag ``main_in_reset`` rises one cycle before the
-  configuration and the count are cleared, and the APB side shows zero while
-  it sees the flag.
+  configuration and the count are cleared. From the ``pclk`` cycle in which
+  the APB side sees the flag, the readback registers load nothing, so no
+  sample of the jump is shown; a cycle later one register level after the
+  synchronizer (``clear_config_view``, ``clear_count_view``) clears them, and
+  they read zero until a cycle after the flag is seen to fall. That level
+  exists because the synchronizer's last stage may not be copied and would
+  otherwise drive 43 registers; it is a ``pclk`` register fed from
+  ``pclk``, not a crossing.
 
 Resets and handshake phases
 ---------------------------

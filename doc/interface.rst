@@ -401,8 +401,10 @@ Resets alone and together
   in reset is dropped and sets ``COMMIT_ABORT`` or ``BANK_ABORT``. The main
   domain may have taken it just before, so after ``BANK_ABORT`` the entry
   holds either its old or its new contents, whole, never a mix. Software must
-  commit again before the next tile. ``ACTIVE_CFG`` and ``SB_DONE`` read 0
-  while ``MAIN_RESET`` is 1.
+  commit again before the next tile. ``ACTIVE_CFG`` and ``SB_DONE`` keep
+  their last value in the first ``pclk`` cycle in which ``MAIN_RESET`` reads
+  1, and read 0 from the next cycle until one cycle after ``MAIN_RESET``
+  reads 0 again.
 * ``presetn`` alone clears the APB registers, so ``RUN`` becomes 0, and the
   main domain finishes its tile in flight and then stops its datapath clock.
   A commit or bank load whose request the main domain had not yet applied is

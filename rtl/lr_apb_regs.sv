@@ -395,17 +395,39 @@ module lr_apb_regs (
   assign hold_config = commit_request & !commit_ack_seen;
   assign hold_count = hold_config & !tile_busy_seen;
 
+  // The synchronized main-reset flag would reach 43 view registers, more
+  // than one register may drive, and a synchronizer stage may not be copied.
+  // The flag only stops the views from loading, through one shared enable,
+  // so that no sample taken while the configuration and the count jump to
+  // zero is shown. A register level after the synchronizer clears the views
+  // a pclk cycle later; it is kept apart for each view, so that each drives
+  // at most 27 registers.
+  logic load_config;
+  logic load_count;
+  logic clear_config_view;
+  logic clear_count_view;
+
+  assign load_config = !hold_config & !main_reset_seen;
+  assign load_count = !hold_count & !main_reset_seen;
+
   always_ff @(posedge pclk) begin
-    if (main_reset_seen) begin
+    clear_config_view <= main_reset_seen;
+    clear_count_view <= main_reset_seen;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (clear_config_view) begin
       active_cfg_view <= 27'd0;
+    end else if (load_config) begin
+      active_cfg_view <= active_cfg_seen;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (clear_count_view) begin
       sb_done_view <= 16'd0;
-    end else begin
-      if (!hold_config) begin
-        active_cfg_view <= active_cfg_seen;
-      end
-      if (!hold_count) begin
-        sb_done_view <= sb_count_seen;
-      end
+    end else if (load_count) begin
+      sb_done_view <= sb_count_seen;
     end
   end
 
