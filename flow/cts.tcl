@@ -2,6 +2,7 @@ set corners {slow SS fast FF}
 source flow/setup.tcl
 layout_effort high
 read_db $run_dir/3_2_place.odb
+keep_port_buffers
 read_sdc constraints/func.sdc
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,11 +28,12 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# SRAM CLOCKS
-source flow/sram_clocks.tcl
-
 # REPAIR
+# Each SRAM's clock is set from the slacks left by the first setup repair,
+# and setup is repaired again for the paths that gave slack away.
 repair_design_rules
+repair_timing -setup -skip_gate_cloning
+source flow/sram_clocks.tcl
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,6 +1,7 @@
 set corners {slow SS fast FF}
 source flow/setup.tcl
 read_db $run_dir/5_2_route.odb
+keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

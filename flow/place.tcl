@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $run_dir/3_1_global.odb
+keep_port_buffers
 read_sdc constraints/func.sdc
 set_parasitics
 estimate_parasitics -placement

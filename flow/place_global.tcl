@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $run_dir/2_floorplan.odb
+keep_port_buffers
 read_sdc constraints/func.sdc
 set_parasitics
 

@@ -78,6 +78,7 @@ set hold_margin 10
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 set sram_clock_least_shift 30
 set sram_clock_shift_max 120
+set sram_clock_least_gain 5
 
 # ECO AND FILL
 set eco_setup_margin 5
