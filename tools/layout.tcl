@@ -11,11 +11,21 @@ proc close_reachable_ends {} {
   set_opt_config -close_reachable 1
 }
 
-# Repair on extracted parasitics of a routed design, with rerouting
+# Every input and output port keeps a buffer of its own through all repairs
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Repair on extracted parasitics of a routed design, with rerouting. Setup
+# repair copies no gates, since a copy adds a sink to the register before it
+# and the register copies already hold each register at the sink limit. In a
+# narrow miss, rounds are also made for small gains, and late registers'
+# clocks may move.
 proc repair_routed {setup_margin hold_margin} {
   global platform
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -repair_args {-skip_gate_cloning} -all_gains
 }
 
 # Mends the router's last markers
