@@ -28,6 +28,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
+
+# SRAM CLOCKS ON ROUTES
+estimate_parasitics -global_routing
+set sram_clock_moves {earlier}
+source flow/sram_clocks.tcl
 global_route -end_incremental
 
 # ANTENNAS

@@ -9,7 +9,11 @@
 #   it. In run signoff-1 the stripe stores were clocked 80 ps after the row
 #   buffer registers that capture their reads, and their read paths failed
 #   while their input paths had 20 to 40 ps in hand.
-# The delay buffers are kept out of repair's reach.
+# The delay buffers are kept out of repair's reach. The script runs behind
+# the tree with both moves, and again on the global routes with the earlier
+# move alone, since the read paths through the crowded band between the SRAM
+# rows show their detours only there.
+if {![info exists sram_clock_moves]} { set sram_clock_moves {later earlier} }
 proc clock_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -59,7 +63,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master"] {
   set start [clock_arrival $clock_pin]
   set count 0
   set levels 0
-  if {$shift > $sram_clock_least_shift} {
+  if {$shift > $sram_clock_least_shift && "later" in $sram_clock_moves} {
     set box [$clock_iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -70,7 +74,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master"] {
       incr count
       estimate_parasitics -placement
     }
-  } elseif {$shift < 0} {
+  } elseif {$shift < 0 && "earlier" in $sram_clock_moves} {
     # Up the tree one level at a time while the worse side gains.
     while {$levels < 2} {
       set driver [clock_driver $clock_iterm]
