@@ -16,6 +16,7 @@ include flow/gds.mk
 -include scripts/netbench.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk
+-include scripts/views.mk
 
 .PHONY: synth floorplan place cts route-global route eco final layout picture early check-floorplan signoff
 
