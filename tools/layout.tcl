@@ -17,15 +17,15 @@ proc keep_port_buffers {} {
 }
 
 # Repair on extracted parasitics of a routed design, with rerouting. Setup
-# repair copies no gates, since a copy adds a sink to the register before it
-# and the register copies already hold each register at the sink limit. In a
-# narrow miss, rounds are also made for small gains, and late registers'
-# clocks may move.
+# repair copies no gates and rebuilds no logic, since either can add sinks to
+# a register that the copy steps already hold at the sink limit. In a narrow
+# miss, rounds are also made for small gains, and late registers' clocks may
+# move.
 proc repair_routed {setup_margin hold_margin} {
   global platform
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -repair_args {-skip_gate_cloning} -all_gains
+    -repair_args {-skip_gate_cloning -skip_remap} -all_gains
 }
 
 # Mends the router's last markers
@@ -36,4 +36,13 @@ proc route_cleanup {} {
 # Evens out the built clock trees on their present wires
 proc even_clock_tree {} {
   repair_clock_tree
+}
+
+# Takes the clock tree as it stands for the one that was built, after the
+# flow's own edits to it, so that setup repair may still move register
+# clocks within the skew limit. The spacing rule is given again, because the
+# step rules the clock nets anew.
+proc adopt_clock_tree {skew} {
+  clock_tree_synthesis -keep_tree -max_skew $skew -apply_ndr full
+  assign_ndr -ndr clock_spacing -all_clocks
 }
