@@ -29,12 +29,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Each SRAM's clock is set from the slacks left by the first setup repair,
-# and setup is repaired again for the paths that gave slack away.
+# Each SRAM's clock is set from the slacks left by setup repair. The tree
+# with those edits is then taken as built, because repair leaves an edited
+# tree alone, and its clock moves are what closes the port paths of run
+# route-3. A second setup repair here was taken back in full in that run,
+# so the paths that gave slack away wait for the repair on global routes.
 repair_design_rules
 repair_timing -setup -skip_gate_cloning
 source flow/sram_clocks.tcl
-repair_timing -setup -skip_gate_cloning
+adopt_clock_tree $clock_skew
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -19,20 +19,29 @@ report_worst_slack -min
 # the gated branches by up to 110 ps at FF, which scan shift paths between
 # neighbouring flops cannot take. The tree is evened out on its routes first.
 even_clock_tree
+adopt_clock_tree $clock_skew
 estimate_parasitics -global_routing
 
 # REPAIR
 repair_design_rules
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
+
+# REGISTER COPIES
+# Logic that the repairs behind the tree rebuilt took five registers of run
+# route-3 over the sink limit. Those get copies here, while the routes
+# follow the changes, since the routed repair rebuilds no logic.
+global_route -start_incremental
+set keep_repeaters 1
+source flow/register_copies.tcl
 detailed_placement
 check_placement
-global_route -start_incremental
 
 # SRAM CLOCKS ON ROUTES
 estimate_parasitics -global_routing
 set sram_clock_moves {earlier}
 source flow/sram_clocks.tcl
+adopt_clock_tree $clock_skew
 global_route -end_incremental
 
 # ANTENNAS
