@@ -46,3 +46,9 @@ proc adopt_clock_tree {skew} {
   clock_tree_synthesis -keep_tree -max_skew $skew -apply_ndr full
   assign_ndr -ndr clock_spacing -all_clocks
 }
+
+# From here on no repair rebuilds logic, swaps pins or copies gates, since
+# each of these can add sinks to a register
+proc keep_register_sinks {} {
+  set_opt_config -keep_logic 1
+}
