@@ -1,5 +1,8 @@
 set corners {slow SS fast FF}
 source flow/setup.tcl
+# High effort here took a trial on the tree of run route-4 from -35.8 to
+# -15.2 ps, and closed the stream-port paths.
+layout_effort high
 read_db $run_dir/4_cts.odb
 keep_port_buffers
 set ::clock_tree_built 1
@@ -22,18 +25,24 @@ even_clock_tree
 adopt_clock_tree $clock_skew
 estimate_parasitics -global_routing
 
-# REPAIR
-repair_design_rules
-repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
-
 # REGISTER COPIES
-# Logic that the repairs behind the tree rebuilt took five registers of run
-# route-3 over the sink limit. Those get copies here, while the routes
-# follow the changes, since the routed repair rebuilds no logic.
+# The repairs behind the tree rebuilt logic that took five registers of run
+# route-3 over the sink limit. Those get copies before the repair on routes,
+# and from here on no repair rebuilds logic, so that the count holds.
 global_route -start_incremental
 set keep_repeaters 1
 source flow/register_copies.tcl
+detailed_placement
+check_placement
+global_route -end_incremental
+keep_register_sinks
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design_rules
+repair_timing -setup -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 detailed_placement
 check_placement
 
