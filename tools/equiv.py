@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 FLOP = re.compile(r"^\s*((?:DFF|SDF)\w*)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
-COPY = re.compile(r"(.*)_copy\d+$")
+COPY = re.compile(r"(.*?)(?:_copy\d+)+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", re.M)
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
 
