@@ -137,12 +137,15 @@ check-floorplan: $(PLACE_STAMP)
 # The command judges the routed design in every mode and corner; the
 # project's own scripts then cover what it does not measure. Every script
 # runs even after a failure, and the target fails if any did.
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv,
+# which later whole runs are held to; --release applies the release bars.
 SIGNOFF_JOBS := 4
+SIGNOFF_OPTIONS ?=
 SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power
 
 signoff: $(RUN_DIR)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff script $$script: FAIL"; }; \
 	done; \

@@ -173,7 +173,9 @@ for {set round 1} {$round <= 8} {incr round} {
     foreach group $groups {
       if {$index == $home} { incr index; continue }
       incr index
-      set copy_name [fresh_name ${name}_copy copies]
+      # A copy of a copy takes its name from the synthesized register, so
+      # that every copy names its source.
+      set copy_name [fresh_name [regsub {(_copy[0-9]+)+$} $name ""]_copy copies]
       set copy [odb::dbInst_create $block [$register getMaster] $copy_name]
       foreach term [signal_pins $register input] {
         set pin [[$term getMTerm] getName]
