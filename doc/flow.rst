@@ -35,7 +35,8 @@ Stages
      - ``4_cts``: clock trees, SRAM clock delays, repair at SS and FF
    * - ``make route-global``
      - ``flow/route_global.tcl``
-     - ``5_1_grt``: global route, tree evened on its routes, repair
+     - ``5_1_grt``: global route, tree evened on its routes, register
+       copies, repair at high effort, SRAM clocks moved earlier
    * - ``make route``
      - ``flow/route.tcl``
      - ``5_2_route``: detailed route, router clean-up
@@ -191,10 +192,19 @@ paths about 75 ps (run route-1).
 
 The tree builder clocks the SRAMs as its registers, which left the bank
 address paths 50 ps short while the bank reads had 150 ps to spare.
-``flow/sram_clocks.tcl`` moves each SRAM's clock later by delay buffers at
-its pin, by half the gap between its worst output and input slack. The
-banks get two or three buffers (about 100 ps), the window stores none.
-Shifts under 30 ps are left out, since one buffer adds 40 to 60 ps.
+``flow/sram_clocks.tcl`` sets each SRAM's clock after the setup repair
+behind the tree, by half the gap between its worst output and input slack.
+A later clock comes from delay buffers at the pin, and shifts under 30 ps
+are left out, since one buffer adds 40 to 60 ps. An earlier clock comes
+from hanging the pin one level up the tree. The banks get one to three
+buffers (70 to 120 ps in run route-4), the window stores none. The script
+runs again on the global routes, with the earlier move alone.
+
+The router's setup repair leaves a tree alone once the flow has edited it,
+so after each SRAM clock edit, and after the tree is evened on its routes,
+the tree is taken as built (``adopt_clock_tree``). Setup is repaired once
+behind the tree, at high effort. A second repair after the SRAM clock moves
+was taken back in full in run route-4 and cost six minutes.
 
 Routing
 -------
@@ -202,7 +212,10 @@ Routing
 Signals route on M2 to M7 and clocks on M5 to M7. Global route evens the
 clock tree on its routes before repair: without it, the gated branches in
 the band between the SRAM rows spread by 110 ps at FF and hold repair there
-failed for want of room (run route-1). The ECO stage extracts the routed
+failed for want of room (run route-1). The repair on global routes runs at
+high effort. On the same tree, that took the worst slack from -35.8 to
+-15.2 ps and closed the stream-port paths from ``cdef_valid`` into the
+window unit, which run route-3 had left 21 ps short (runs/route-4.rst). The ECO stage extracts the routed
 design, repairs setup and hold, and reroutes what changed. ASAP7's
 technology LEF states no antenna rules, so ``check_antennas`` runs at each
 routing stage and finds nothing to repair. Fill cells of all three Vt
@@ -248,6 +261,13 @@ hold 27 sinks: one place is left for the scan chain and four for gates that
 timing repair may copy. After repair the script runs again, keeping the
 repair's buffers, and copies of a register already in a chain are spliced
 into the chain just ahead of it. Clock gates are left to the clock tree.
+
+The repairs behind the tree rebuild logic, and in run route-3 that took
+five registers over the limit again. The script therefore runs once more
+on the global routes, before their repair, and from there on no repair
+rebuilds logic, swaps pins or copies gates (``keep_register_sinks``). A copy
+of a copy is named after the synthesized register, so that the equivalence
+check and sign-off pair it with its source.
 
 Placement
 ---------

@@ -543,7 +543,8 @@ every case run.
    * - window issue, ``next_holds[0]`` with ``staged_valid[0]`` stuck at 1
        (``lr_window_issue.sv``)
      - none found
-     - not caught and not proved (see below)
+     - not caught; proved by induction while no reset intervenes, and by
+       argument and simulation only across ``rst_n`` (see below)
    * - CDEF input, ``done`` never set (``lr_window_input.sv``)
      - none
      - equivalent (see below)
@@ -572,18 +573,55 @@ one of the rows (luma 61 to 63, chroma 30 and 31) that are taken without a
 window. ``cdef_ready`` therefore stays low until the restart at the end of
 the tile clears the position.
 
-``next_holds[0]`` with the staged valid stuck at 1 could act only after
-rst_n. ``next_holds`` counts only while the head step is at its last item,
-and the staging read then in flight, if any, is the next step's. The staged
-word and its tag change at the same edge, and a staging read goes out only
-for an address other than the tag, so during that read the tag does not
-name the next step's word. rst_n clears the valid flag but not the tag. If the first staging read after the reset is for the word that the tag
-still names, and is still in flight when the head step reaches its last
-item, the next step could start on the old word. The read goes out as soon
-as the step enters the queue, several items earlier, and we found no run
-that reaches the case. rst_n at eight points of the workload tile (a probe
-run, not part of the bench) also gave the same port activity as the real
-RTL. It stays a survivor.
+``next_holds[0]`` with the staged valid stuck at 1 changes no port. The term
+is read only in a cycle that pops the head step, where it sets
+``head_ok_late`` and the ``cdef_ready`` of the next step's first item, and
+only when the next step needs its luma word. The mutant can therefore differ
+only in such a pop cycle, with the tag naming the next step's word while that
+word is not settled. There are two ways for the word to be unsettled, and
+neither meets a pop.
+
+Once a word has been staged, the flag is low only in the cycle after a read
+is granted, and the tag then still names the previous word. No read is issued
+for the word that the tag names, so a read for the next step leaves the tag
+on another word. A read for the head step at item 0 holds the head there
+until the word arrives, and a luma step that pushes a row has at least two
+items, so that step cannot pop. We proved this case by k-induction
+(SymbiYosys, depth 12) on the issue stage, the kept stager and the CDEF
+input, with any legal step in the queue and the rest of the window unit left
+free. A cover of the guarded pop is reached at step 6, and the same property
+without the tag condition fails at step 7. The harness is not committed.
+
+rst_n clears the valid flag but not the tag. The first word staged after it
+is that of luma step 0 of superblock (k, 1), address 194, and its read is
+issued as the step enters the queue behind the last step F of (k, 0). F and
+the step E before it are chroma steps of 8 items. The generator queues F at
+least 7 cycles before E pops and then needs 9 cycles of set-up and leading
+rows, so step 0 enters the queue at least 5 cycles before F pops. The staging
+read is the picker's first client, and macro C can only be busy with E's
+write-backs (two at most), because the CDEF line writes end with the Cb rows.
+The word therefore settles at least 2 cycles before F pops, which is also the
+smallest margin seen in any run. To change ``cdef_ready`` it would have to
+settle 1 cycle after the pop, and 3 cycles after it to change a sample.
+
+We checked the reset case in simulation with a probe copy of the bench, which
+is not committed. rst_n was applied at every cycle in which the tag holds 194
+after the row-0 read of the workload tile (8 cycles, every second one in
+the runs with gaps). Each reset was followed
+by one of five tiles of 2 or 3 superblock columns, among them 64 and 62 rows
+high with aprons and 72 wide with an 8-sample last column, and for two of
+them also with random input gaps and writeback stalls. The port activity of
+the mutant matched the real RTL cycle by cycle in all 93 runs and in the
+twelve bench runs. The reset case rests on the argument above. PDR runs on it
+and on the generator's lead alone were stopped undecided after 25 to 47
+minutes, so it is not machine-proved.
+
+The mutant stays a survivor, and no run of the bench catches it. The same
+probe runs showed a weakness of the bench's own schedule check that no
+bench run reaches: on a 72 x 64 tile the real RTL took 530 cycles for
+superblock (0, 1), 130 over that check's bound, with every output sample
+right. No present case is a multiple of 64 rows high with a 72-sample width,
+and no case for it was added.
 
 The third run (``runs/mutants-3.rst``) caught 29 of 30 and 16 of 20. Coverage
 reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
