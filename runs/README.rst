@@ -1,22 +1,20 @@
 Runs
 ====
 
-The RTL is frozen from commit ee25333 on: the routed runs route-2 and
-signoff-1 called for no RTL change after it but one open item. The
-synchronized main reset flag drives 52 sinks, and a synchronizer stage may
-not be copied, so meeting the 32-sink limit there needs a register level
-after the synchronizer in the RTL; it stays listed in signoff/pending until
-that change has its reason in a review. Any later change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen from commit ee25333 on. Commit 821b4b7 made the one
+change that the routed runs asked for: a register level after the main-reset
+synchronizer, whose last stage drove 52 sinks on route-2 and may not be
+copied. Any later change needs a reason from a report, a review or a failing
+test.
 
-``signoff.csv`` holds the main figures of run signoff-1, written by
-``signoff run signoff/reedmace_lr.toml -j 4 --record``; sign-off's record
-check holds later whole runs to it.
+``signoff.csv`` holds the main figures of run signoff-2, written by ``make
+signoff SIGNOFF_OPTIONS=--record`` (``signoff run ... -j 4 --record``);
+sign-off's record check holds later whole runs to it.
 
 One line a run that decided something. Stage is the last stage reached;
 timing is setup at SS in ``func`` (ideal clocks before the tree), in ps, and
 hold is at FF. Both are the layout tool's up to the ECO, and sign-off's in
-run signoff-1. Overflow is the global route's (gcell edges short of tracks),
+runs signoff-1 and signoff-2. Overflow is the global route's (gcell edges short of tracks),
 DRC the router's markers at the end. Area is the die.
 
 .. list-table::
@@ -110,3 +108,36 @@ DRC the router's markers at the end. Area is the die.
      - see signoff-1.rst
      - 334.692 x 211.680
      - signoff-1.rst
+   * - route-3
+     - 5c351d3, RTL of 821b4b7
+     - GDS
+     - -21.1
+     - -9,200
+     - 
+     - +10.1
+     - 
+     - 
+     - not recorded
+     - route-3.rst
+   * - route-4
+     - 7ba5c5e
+     - GDS
+     - +5.6
+     - 0
+     - 
+     - +10.1
+     - 0 after rerouting
+     - 0
+     - 334.476 x 211.680
+     - route-4.rst
+   * - signoff-2
+     - 7ba5c5e
+     - whole sign-off run
+     - +3.1
+     - 0
+     - 
+     - +1.8 (at SS; +8.6 at FF)
+     - 
+     - 0
+     - 334.476 x 211.680
+     - signoff-2.rst
