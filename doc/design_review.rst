@@ -58,10 +58,11 @@ routed layout are marked as such.
      - high
      - Stage 4 takes the bank read, mode mux and coefficient register, and
        the multiply-accumulate is three stages (plan.rst, Pipeline).
-     - ``make stage-fill`` on the routed layout of run route-2: stages 1 to 7
-       use 99%, 101%, 100%, 86% (stage 4, the bank read, excepted), 100%,
-       99% and 95% of the period on extracted wires at SS, so every stage
-       but the bank read holds at least 476 ps
+     - ``make stage-fill`` on the routed layout of run route-4, in the
+       whole run signoff-2: stages 1 to 7 use 97%, 98%, 95%, 83% (stage 4,
+       the bank read, excepted), 98%, 98% and 97% of the period on
+       extracted wires at SS, so every stage but the bank read holds at
+       least 476 ps
    * - R6
      - The kit's SRAM model ORs a write into the old word, so rewritten words
        and reloaded banks read old OR new.
@@ -104,11 +105,11 @@ routed layout are marked as such.
      - medium
      - Every wide control net, resets included, is a register tree copied
        at placement so that no register drives more than 32 sinks.
-     - ``make register-fanout`` on the routed layout of run route-2 fails:
-       six registers reach more than 32 sinks, the synchronized main reset
-       flag (52, a synchronizer stage, which placement does not copy) and
-       five bank coefficient registers (33 to 37, gates copied by the ECO's
-       repair); listed in signoff/pending
+     - ``make register-fanout`` on the routed layout of run route-4, in the
+       whole run signoff-2: no register drives more than 32 sinks. The
+       main-reset flag got a register level after its synchronizer (commit
+       821b4b7), and the copy step runs again before the repair on global
+       routes, after which no repair rebuilds logic
    * - R11
      - Port registers were placed with their units, about 170 um from their
        pins, and a port path also pays the clock tree.
@@ -116,7 +117,8 @@ routed layout are marked as such.
      - Every port register stands at its pins; budgets count from the mean
        clock arrival.
      - sign-off timing of the port paths and port-register skew in every
-       mode and corner, run signoff-1 on the layout of route-2
+       mode and corner, run signoff-2 on the layout of route-4 (slack and
+       clocks pass; port registers within 20.2 ps of the mean arrival)
    * - R12
      - The tile-corner superblock of a picture whose height is a multiple of
        64 takes more than the budget, which a mean over full superblocks
