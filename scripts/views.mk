@@ -89,7 +89,7 @@ $(VIEW).%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/common.sdc $
 $(VIEWS_WORK)/func.model.sdc: $(VIEW).func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEW).%.lib: $(VIEW).%.spef $(VIEWS_WORK)/func.model.sdc scripts/views_model.tcl
+$(VIEW).%.lib: $(VIEW).%.spef $(VIEWS_WORK)/func.model.sdc scripts/views_model.tcl tools/timing_tables.tcl
 	$(call views_layout,views_model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func.model.sdc,$(VIEWS_WORK)/model_$*.log)
 
 # HEADERS
