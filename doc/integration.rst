@@ -854,11 +854,12 @@ view back:
   ``wb_valid`` agree with the timer on the netlist, SPEF and ``func`` SDC
   within 5 ps.
 
-On route-4 the first four checks passed and the timing check failed. The SS
-model gives the hold of ``cdef_valid`` 14.1 ps above the timer's figure
-(233.8 against 219.7 ps), and the other seven figures agree within 2.8 ps.
-The model is pessimistic there, so a top timed with it loses up to 14 ps of
-hold margin on that port but hides no violation.
+On route-4 all five checks passed (run views-2). The eight port figures of
+the models agree with the timer within 2.1 ps. The models are written with
+every gate input timed by itself, as the cell tables give it. Before that
+change, the SS model gave the hold of ``cdef_valid`` 14.1 ps above the
+timer's figure, because the layout tool had timed a gate with two inputs on
+one net as a single joint switch (runs/views-2.rst).
 
 The top must note the following when it uses the views:
 

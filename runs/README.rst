@@ -141,3 +141,14 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.476 x 211.680
      - signoff-2.rst
+   * - views-2, views of route-4
+     - 29ae761 scripts, layout of 7ba5c5e
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334.476 x 211.680
+     - views-2.rst

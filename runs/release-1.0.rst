@@ -114,6 +114,8 @@ What stays open
 * Sign-off's RTL comparison (``rtl``), a ``tool:`` row with ``make equiv``
   standing in.
 * The views' timing check on the SS hold of ``cdef_valid``. The model is
-  the safer of the two for the top, and the cause is not found.
+  the safer of the two for the top, and the cause is not found. (Found and
+  mended after the release in the model script, commit 29ae761. The views
+  of this layout then passed every check, run views-2.)
 * The weaknesses listed in the README (mutant 102 across ``rst_n``, the
   narrow-tile schedule check, the small setup margin of the stream ports).

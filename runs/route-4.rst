@@ -98,4 +98,5 @@ Open
   change to the window unit's placement or clock tree can open them again.
 * The views' timing check finds the SS hold of ``cdef_valid`` in the
   Liberty model 14.1 ps above the timer's figure (bound 5 ps); the other
-  seven figures agree within 2.8 ps.
+  seven figures agree within 2.8 ps. The cause was found and mended in the
+  model script later (run views-2).
