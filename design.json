@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=edges +case=edge32",
-      "+test=edges +case=edge60",
+      "+test=edges +case=edge60 +then=edge8",
       "+test=edges +case=edge62",
       "+test=units +case=units",
       "+test=taps +case=taps",

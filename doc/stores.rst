@@ -386,6 +386,89 @@ windows a superblock. The figures come from our window testbench with the
 block-level testbench on the same case reports ``sb_cycles`` 1620 and
 ``sb_cycles_max`` 1763.
 
+Narrow last columns
+~~~~~~~~~~~~~~~~~~~
+
+In a last column narrower than 64 samples the steps are short, with
+``w/4 + 1`` luma and ``w/8 + 1`` chroma items, and the staging of the kept
+words sets the pace rather than the windows.
+
+Outside the tile's first column a step needs its staged kept words at its
+first item. Each staging register holds one word, so the next step's word is
+read only once the current step has left its first item. The read is granted
+in the step's second cycle and the word settles two cycles later. The next
+step's first item is admitted one cycle after that, because ``cdef_ready`` and
+the step check that paces the other items are registers. A step that needs a
+new word therefore starts at least 4 cycles after the step before it. The
+staging reads of C and D share one line-buffer picker, which grants one read
+a cycle, so a step that needs two new words starts at least 5 cycles after
+the step before it. These steps need new words:
+
+* luma steps 1, 3, ..., 61, which push the first row of a kept word (two rows
+  a word), at least 4 cycles
+* every Cb and Cr step, main and apron, for its tap word (luma rows ``2r+1``
+  and ``2r+2`` share a word), at least 4 cycles
+* Cb and Cr steps 2, 5, ..., 29, which also push the first row of a chroma
+  kept word (three rows a word), at least 5 cycles
+
+A step then lasts the larger of its items and this floor. A superblock of full
+height takes the larger of its CDEF transfers and the sum over its steps, plus
+the set-up in the last row. The sum is the windows, the rows pushed without
+output in the first superblock row (``3 (w/4) + 4 (w/8)`` cycles, 80 for
+w = 64) and the waits by which the floors exceed the items.
+
+The waits are zero in columns 64 wide and in last columns of 32 or more, and
+the first column has none because it reads no kept words. With w = 8 they come
+to 187 cycles in superblock (1, 1) of a 72 x 128 tile: 31 in the luma pass, 74
+in each chroma pass and 8 in the chroma aprons. The table gives the sum (or
+the CDEF transfers where they are larger) and the measured span of the last
+column of tiles ``64 + w`` wide and 64 or 128 high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - (0, 1), 64 high
+     - (0, 1), 128 high
+     - (1, 1), 128 high
+   * - 8
+     - 522 / 530
+     - 497 / 499
+     - 524 / 537
+   * - 16
+     - 624 / 630
+     - 593 / 594
+     - 627 / 636
+   * - 24
+     - 758 / 766
+     - 721 / 723
+     - 761 / 771
+   * - 32
+     - 936 / 942
+     - 889 / 893
+     - 943 / 947
+   * - 40
+     - 1,138 / 1,138
+     - 1,081 / 1,081
+     - 1,145 / 1,145
+   * - 48
+     - 1,340 / 1,340
+     - 1,273 / 1,273
+     - 1,347 / 1,350
+   * - 56
+     - 1,542 / 1,542
+     - 1,465 / 1,465
+     - 1,549 / 1,556
+
+Each cell gives the derived and the measured cycles. A narrow column takes at
+most 13 cycles more than derived in the last row, against 31 in wide columns,
+and at most 4 more elsewhere. Tiles of one column, 16, 24, 40 and 56 wide,
+stay within 20 cycles of their windows and first-row pushes. Bounded by its
+windows alone, superblock (0, 1) of the 72 x 64 tile would get 400 cycles
+against the 530 it takes. The measured figures come from simulation runs of a
+probe copy of the block-level testbench, which is not committed, with the
+generator's mixed content, no stream gaps and credits back after 10 cycles.
+
 Cost
 ----
 

@@ -85,12 +85,15 @@ Runs
        CDEF transfer. The cycles of every superblock (see Schedule) and the
        throughput figures.
    * - edges
-     - ``+test=edges +case=edge32``, ``edge60``, ``edge62``
+     - ``+test=edges +case=edge32``, ``edge60 +then=edge8``, ``edge62``
      - Partial superblocks at the right and bottom edges, and three
-       superblock rows with aprons in ``edge62``.
+       superblock rows with aprons in ``edge62``. The edge60 run then commits
+       the geometry of ``edge8`` and runs its tile, whose last column is 8
+       wide in two superblock rows 64 high. The schedule as in workload.
    * - units
      - ``+test=units +case=units``
-     - Neighbouring units in different modes over two superblock rows.
+     - Neighbouring units in different modes over two superblock rows. The
+       schedule as in workload.
    * - taps
      - ``+test=taps +case=taps``
      - Nonseparable units with one non-zero coefficient each, every tap and
@@ -353,18 +356,22 @@ a goal for sign-off, which the bench prints but does not enforce.
 Schedule
 ~~~~~~~~
 
-stores.rst derives the cycles of each superblock when the input is never
-starved and the output never stalled. A superblock takes the larger of its
-CDEF transfers and its windows (one a writeback transfer), and the first
-superblock row adds 80 cycles of input rows without output. The last row adds
-a set-up of 18 cycles of luma apron priming and about 11 of luma priming. In
-the workload, taps and rows3 runs, whose superblocks are all 64 rows high, the
-span of every superblock between its ``wb_last`` and the one before (the
-first from the first CDEF transfer) may exceed that figure by at most 36
-cycles. Shorter last rows are not checked, since the derivation does not cover
-them (units spends up to 67 cycles on its 8-row superblocks). On the present
-design the largest excess is 31 cycles, in superblock (1, 2) of workload and
-(3, 2) of taps, and the bench prints it as ``schedule:``.
+stores.rst derives the cycles of each superblock 64 rows high when the input
+is never starved and the output never stalled. A superblock takes the larger
+of its CDEF transfers and its steps. The steps take its windows (one a
+writeback transfer), the rows pushed without output in the first superblock
+row (80 cycles in a column 64 wide) and, in a last column narrower than 32,
+the waits of the steps that stage a new kept word. The last row adds a set-up
+of 18 cycles of luma apron priming and about 11 of luma priming. In the
+workload, edges, units, taps and rows3 runs, and in the ``edge8`` tile of the
+edge60 run, the span of every superblock 64 rows high between its
+``wb_last`` and the one before (the first from the first CDEF transfer) may
+exceed that figure by at most 36 cycles. Superblocks of a shorter last row are
+not checked, since the derivation does not cover them (units spends up to 67
+cycles on its 8-row superblocks). On the present design the largest excess is
+31 cycles, in superblock (1, 2) of workload and (3, 2) of taps, and 13 in a
+narrow column, in superblock (1, 1) of ``edge8``. The bench prints the
+largest excess of every tile as ``schedule:``.
 
 Figures
 ~~~~~~~
@@ -412,7 +419,9 @@ back to back on a machine loaded by layout runs (``runs/mutants-3.rst``). The
 longest are the stalls and resets runs at about 3 s each. The harness
 reported 15.3 s of simulation for the twelve runs in the same conditions,
 against its limit of 40 s. Building takes about 50 s. Both simulators give
-the same error counts on every run.
+the same error counts on every run. With the ``edge8`` tile in the edge60
+run the twelve runs took 10.4 s of CPU together in Verilator, 0.6 to 1.0 s of
+it in that run, and 17 to 23 s of wall time in the four-state simulator.
 
 Most loops in the bench carry Verilator's ``unroll_disable`` comment, and the
 APB bus is driven by one process. Verilator inlines every task and function
@@ -617,11 +626,16 @@ and on the generator's lead alone were stopped undecided after 25 to 47
 minutes, so it is not machine-proved.
 
 The mutant stays a survivor, and no run of the bench catches it. The same
-probe runs showed a weakness of the bench's own schedule check that no
-bench run reaches: on a 72 x 64 tile the real RTL took 530 cycles for
-superblock (0, 1), 130 over that check's bound, with every output sample
-right. No present case is a multiple of 64 rows high with a 72-sample width,
-and no case for it was added.
+probe runs showed a weakness of the bench's own schedule check: on a 72 x 64
+tile the real RTL took 530 cycles for superblock (0, 1), 130 over that
+check's bound, with every output sample right. The bound counted windows
+only, while the short steps of a narrow last column wait for their staged
+kept words. stores.rst now derives these waits, and the check adds them for
+every superblock 64 rows high, also in tiles with a shorter last row (see
+Schedule). The edge60 run checks its own 8-wide column in the first row,
+which takes 499 cycles against a derived 497, and then runs ``edge8``
+(72 x 128), whose 8-wide column takes 499 and 537 cycles against 497 and 524,
+the second in the last row with its aprons.
 
 The third run (``runs/mutants-3.rst``) caught 29 of 30 and 16 of 20. Coverage
 reached every line (1,539 of 1,539) and 749 of 751 branches, now including the

@@ -187,6 +187,11 @@ below.
      - 2
      - the pictures and words of ``bank_a`` with other banks, loaded with
        masks 0xF, 0x6, 0x4 and 0x1 in that order
+   * - ``edge8``
+     - 72 x 128
+     - 1
+     - mixed modes, last column 8 wide in both superblock rows, both 64 high,
+       with apron rows
 
 Note the following about single cases:
 

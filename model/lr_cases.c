@@ -498,6 +498,7 @@ static const struct case_spec cases[] = {
     {"small", 64, 64, 1, 8, build_small},
     {"bank_a", 64, 128, 2, 9, build_bank_a},
     {"bank_b", 64, 128, 2, 9, build_bank_b},
+    {"edge8", 72, 128, 1, 10, build_mixed},
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))

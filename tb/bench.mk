@@ -12,7 +12,7 @@ BENCH_SEED := 1
 BENCH_RUNS := \
   test=workload,case=workload \
   test=edges,case=edge32 \
-  test=edges,case=edge60 \
+  test=edges,case=edge60,then=edge8 \
   test=edges,case=edge62 \
   test=units,case=units \
   test=taps,case=taps \

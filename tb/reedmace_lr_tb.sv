@@ -59,6 +59,7 @@ module reedmace_lr_tb;
   // RUN SETTINGS
   string test_name = "";
   string case_name = "";
+  string then_name = "";                   // case of a second tile, or none
   int    seed = 1;
   real   period_ns = 0.68;
   real   pclk_offset_ns = 3.141;
@@ -1569,22 +1570,61 @@ module reedmace_lr_tb;
   endtask
 
   // SCHEDULE
-  // stores.rst: with the input never starved and the output never stalled, a superblock takes the larger of its
-  // CDEF transfers and its windows, plus 80 cycles of input rows without output in the first superblock row. The
-  // last row adds a set-up of 18 cycles of luma apron priming and about 11 of luma priming, for which we allow
-  // SETUP_CYCLES. The derivation holds for superblocks of full height only, so tiles with a short last row are
-  // not checked. The first superblock counts from the first CDEF transfer.
+  // stores.rst: with the input never starved and the output never stalled, a superblock of full height takes the
+  // larger of its CDEF transfers and its steps. Its steps take its windows, the rows pushed without output in the
+  // first superblock row, and the staging waits of short steps. The last row adds a set-up of 18 cycles of luma
+  // apron priming and about 11 of luma priming, for which we allow SETUP_CYCLES. Superblocks of a shorter last row
+  // are left out, and the first superblock counts from the first CDEF transfer.
+  function automatic int wait_of(input int items, input int floor);
+    return (floor > items) ? floor - items : 0;
+  endfunction
+
+  // Outside the first column a step that stages a new kept word starts at least 4 cycles after the step before
+  // it, and 5 after it when it stages two (a tap word and a chroma word).
+  function automatic int staging_waits(input int w, input bit top, input bit last_row, input bit first_column,
+                                       input bit last_column);
+    int luma_items;
+    int chroma_items;
+    int items;
+    int waits;
+    if (first_column) return 0;
+    luma_items = last_column ? w / 4 + 1 : 16;
+    chroma_items = last_column ? w / 8 + 1 : 8;
+    waits = 0;
+
+    // luma steps 1, 3, ..., 61, first rows of kept words
+    /*verilator unroll_disable*/
+    for (int step = 1; step <= 61; step += 2) begin
+      items = (top && step < 3) ? w / 4 : luma_items;
+      waits += wait_of(items, 4);
+    end
+
+    // Cb and Cr steps, a tap word each and a chroma word in steps 2, 5, ..., 29
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 32; step++) begin
+      items = (top && step < 2) ? w / 8 : chroma_items;
+      waits += 2 * wait_of(items, (step % 3 == 2) ? 5 : 4);
+    end
+    if (last_row) waits += 4 * wait_of(chroma_items, 4);
+    return waits;
+  endfunction
+
   task automatic check_schedule();
     int windows [0:SB_MAX-1];
     int columns;
+    int rows;
     int h;
     int w;
+    int k;
+    int x;
     int sb;
     int bound;
     int setup;
     int worst;
     int worst_sb;
+    int checked;
     columns = (tile_width + 63) / 64;
+    rows = (tile_height + 63) / 64;
     if (sb_count > SB_MAX) begin
       note_error($sformatf("schedule: %0d superblocks, more than the bench keeps", sb_count));
       return;
@@ -1595,24 +1635,30 @@ module reedmace_lr_tb;
     for (int index = 0; index < wb_count; index++) windows[geo_sb[index]]++;
     worst = -NEVER;
     worst_sb = 0;
+    checked = 0;
     /*verilator unroll_disable*/
     for (sb = 0; sb < sb_count; sb++) begin
-      h = smaller(64, tile_height - 64 * (sb / columns));
-      w = smaller(64, tile_width - 64 * (sb % columns));
-      bound = windows[sb] + ((sb < columns) ? 80 : 0);
+      k = sb / columns;
+      x = sb % columns;
+      h = smaller(64, tile_height - 64 * k);
+      w = smaller(64, tile_width - 64 * x);
+      if (h < 64) continue;
+      bound = windows[sb] + staging_waits(w, k == 0, k == rows - 1, x == 0, x == columns - 1);
+      if (k == 0) bound += 3 * (w / 4) + 4 * (w / 8);
       if (h * w / 4 + h * w / 8 > bound) bound = h * w / 4 + h * w / 8;
       setup = sb_span[sb] - bound;
+      checked++;
       if (setup > worst) begin
         worst = setup;
         worst_sb = sb;
       end
       if (setup > SETUP_CYCLES) begin
-        note_error($sformatf("superblock (%0d, %0d) took %0d cycles, %0d over the larger of its CDEF transfers and windows (at most %0d allowed)",
-                             sb / columns, sb % columns, sb_span[sb], setup, SETUP_CYCLES));
+        note_error($sformatf("superblock (%0d, %0d) took %0d cycles, %0d over the larger of its CDEF transfers and steps (at most %0d allowed)",
+                             k, x, sb_span[sb], setup, SETUP_CYCLES));
       end
     end
-    $display("schedule: %0d superblocks, at most %0d cycles over the larger of CDEF transfers and windows (superblock (%0d, %0d))",
-             sb_count, worst, worst_sb / columns, worst_sb % columns);
+    $display("schedule: %0d of %0d superblocks checked, at most %0d cycles over the larger of CDEF transfers and steps (superblock (%0d, %0d))",
+             checked, sb_count, worst, worst_sb / columns, worst_sb % columns);
   endtask
 
   // RUNS
@@ -1626,8 +1672,23 @@ module reedmace_lr_tb;
     wait_outputs(wb_count / 8, "first outputs");
     poll_register(STATUS_REG, ACTIVE | TILE_BUSY, ACTIVE | TILE_BUSY, 4, "STATUS during the tile");
     wait_tiles(1, "tile");
-    if (latency && tile_height % 64 == 0) check_schedule();
+    if (latency) check_schedule();
     check_after_tile(ACTIVE, case_errors, "after the tile");
+  endtask
+
+  // A second tile of another geometry after a fresh commit, checked as the first
+  task automatic run_then_case(input string name);
+    restart_streams();
+    /*verilator unroll_disable*/
+    for (int position = 0; position < CDEF_MAX; position++) cdef_stamp_tile[position] = 0;
+    load_case(name);
+    load_case_banks();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    post_tile();
+    wait_tiles(1, {"tile of ", name});
+    check_schedule();
+    check_after_tile(ACTIVE, case_errors, {"after the tile of ", name});
   endtask
 
   task automatic test_workload();
@@ -2404,6 +2465,7 @@ module reedmace_lr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("shown=%d", shown));
@@ -2437,7 +2499,10 @@ module reedmace_lr_tb;
     load_case(case_name);
     case (test_name)
       "workload": test_workload();
-      "edges", "units", "taps", "rows3": run_case(1'b1);
+      "edges", "units", "taps", "rows3": begin
+        run_case(1'b1);
+        if (then_name != "") run_then_case(then_name);
+      end
       "stalls": test_stalls();
       "bankload": test_bankload();
       "resets": test_resets();
