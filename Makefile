@@ -17,6 +17,7 @@ include flow/gds.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk
 -include scripts/views.mk
+-include formal/formal.mk
 
 .PHONY: synth floorplan place cts route-global route eco final layout picture early check-floorplan signoff
 

@@ -551,9 +551,8 @@ every case run.
      - equivalent (see below)
    * - window issue, ``next_holds[0]`` with ``staged_valid[0]`` stuck at 1
        (``lr_window_issue.sv``)
-     - none found
-     - not caught; proved by induction while no reset intervenes, and by
-       argument and simulation only across ``rst_n`` (see below)
+     - none
+     - equivalent, proved by ``make proof-mutant102`` (see below)
    * - CDEF input, ``done`` never set (``lr_window_input.sv``)
      - none
      - equivalent (see below)
@@ -595,48 +594,136 @@ is granted, and the tag then still names the previous word. No read is issued
 for the word that the tag names, so a read for the next step leaves the tag
 on another word. A read for the head step at item 0 holds the head there
 until the word arrives, and a luma step that pushes a row has at least two
-items, so that step cannot pop. We proved this case by k-induction
-(SymbiYosys, depth 12) on the issue stage, the kept stager and the CDEF
-input, with any legal step in the queue and the rest of the window unit left
-free. A cover of the guarded pop is reached at step 6, and the same property
-without the tag condition fails at step 7. The harness is not committed.
+items, so that step cannot pop.
 
 rst_n clears the valid flag but not the tag. The first word staged after it
 is that of luma step 0 of superblock (k, 1), address 194, and its read is
-issued as the step enters the queue behind the last step F of (k, 0). F and
-the step E before it are chroma steps of 8 items. The generator queues F at
-least 7 cycles before E pops and then needs 9 cycles of set-up and leading
-rows, so step 0 enters the queue at least 5 cycles before F pops. The staging
-read is the picker's first client, and macro C can only be busy with E's
-write-backs (two at most), because the CDEF line writes end with the Cb rows.
-The word therefore settles at least 2 cycles before F pops, which is also the
-smallest margin seen in any run. To change ``cdef_ready`` it would have to
-settle 1 cycle after the pop, and 3 cycles after it to change a sample.
+issued as the step enters the queue behind the last step F of (k, 0). F is a
+chroma step of 8 items, and the generator keeps enough items queued ahead of
+its set-up and leading rows that F still has at least 6 items to go when
+step 0 enters. F therefore pops 5 cycles after that at the earliest. The
+staging read is the picker's first client. Macro C can only be busy with
+write-backs (three at most) in those cycles, because the CDEF line writes to
+it end with the Cb rows, so the word is staged within 5 cycles as well.
 
-We checked the reset case in simulation with a probe copy of the bench, which
-is not committed. rst_n was applied at every cycle in which the tag holds 194
-after the row-0 read of the workload tile (8 cycles, every second one in
-the runs with gaps). Each reset was followed
-by one of five tiles of 2 or 3 superblock columns, among them 64 and 62 rows
-high with aprons and 72 wide with an 8-sample last column, and for two of
-them also with random input gaps and writeback stalls. The port activity of
-the mutant matched the real RTL cycle by cycle in all 93 runs and in the
-twelve bench runs. The reset case rests on the argument above. PDR runs on it
-and on the generator's lead alone were stopped undecided after 25 to 47
-minutes, so it is not machine-proved.
+We also checked the reset case in simulation with a probe copy of the bench,
+which is not committed. rst_n was applied at every cycle in which the tag
+holds 194 after the row-0 read of the workload tile (8 cycles, every second
+one in the runs with gaps). Each reset was followed by one of five tiles of 2
+or 3 superblock columns, among them 64 and 62 rows high with aprons and 72
+wide with an 8-sample last column, and for two of them also with random input
+gaps and writeback stalls. The port activity of the mutant matched the real
+RTL cycle by cycle in all 93 runs and in the twelve bench runs.
 
-The mutant stays a survivor, and no run of the bench catches it. The same
-probe runs showed a weakness of the bench's own schedule check: on a 72 x 64
-tile the real RTL took 530 cycles for superblock (0, 1), 130 over that
-check's bound, with every output sample right. The bound counted windows
-only, while the short steps of a narrow last column wait for their staged
-kept words. stores.rst now derives these waits, and the check adds them for
-every superblock 64 rows high, also in tiles with a shorter last row (see
-Schedule). The edge60 run checks its own 8-wide column in the first row,
-which takes 499 cycles against a derived 497, and then runs ``edge8``
+The mutation run still counts the mutant as a survivor, since no run of the
+bench can catch it. The same probe runs showed a weakness of the bench's own
+schedule check: on a 72 x 64 tile the real RTL took 530 cycles for superblock
+(0, 1), 130 over that check's bound, with every output sample right. The bound
+counted windows only, while the short steps of a narrow last column wait for
+their staged kept words. stores.rst now derives these waits, and the check
+adds them for every superblock 64 rows high, also in tiles with a shorter last
+row (see Schedule). The edge60 run checks its own 8-wide column in the first
+row, which takes 499 cycles against a derived 497, and then runs ``edge8``
 (72 x 128), whose 8-wide column takes 499 and 537 cycles against 497 and 524,
 the second in the last row with its aprons.
 
 The third run (``runs/mutants-3.rst``) caught 29 of 30 and 16 of 20. Coverage
 reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
 ``BANK_CUT`` branch of ``lr_apb_main.sv``.
+
+Mutant 102 proof
+~~~~~~~~~~~~~~~~
+
+Both cases are proved by k-induction in SymbiYosys with Yices. The harness
+is committed in ``formal/mutant102/`` and runs with ``make proof-mutant102``
+(``formal/formal.mk``). The target writes the mutant copy of
+``lr_window_issue.sv`` from ``rtl/`` with sed into the run folder
+(``build/formal/mutant102/`` unless ``MUTANT102_DIR`` names another), and
+stops if the edit does not change exactly the ``next_holds[0]`` line. Every
+check compares the mutated term with ``staged_valid[0]`` and the tag match
+at each pop that reads it, so the mutant can differ from the RTL nowhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - what it shows
+     - harness
+     - mode, depth
+     - result
+   * - ``proof``
+     - the term is right at every pop after a word has been staged since the
+       last reset, with any legal step in the queue
+     - ``issue_harness.sv``
+     - prove, 12
+     - PASS, 1 s
+   * - ``cover``
+     - such a pop with the term true is reached
+     - ``issue_harness.sv``
+     - cover, 16
+     - reached at step 6, 1 s
+   * - ``steps``
+     - the generator facts below, for any consumer that takes one item a
+       cycle at most
+     - ``steps_harness.sv``
+     - prove, 12
+     - PASS, 2 s
+   * - ``reset``
+     - the term is right at every pop, with ``rst_n`` free at every cycle,
+       the step generator, the kept stager and the CDEF input
+     - ``issue_harness.sv`` with ``STEPS``
+     - prove, 12
+     - PASS, 7 s
+   * - ``untagged``
+     - the ``proof`` check without the tag condition, which must fail
+     - ``issue_harness.sv`` with ``UNTAGGED``
+     - bmc, 16
+     - FAIL at step 7, 1 s
+
+The whole target takes about 15 s. Each sby run stops after 20 minutes, and
+an outer time-out one minute longer ends a stuck solver. The target fails
+unless ``proof``, ``cover``, ``steps`` and ``reset`` report PASS and
+``untagged`` reports a counterexample on its own assertion, so a time-out or
+an undecided proof is a failure. ``make proof-mutant102-untagged`` runs the
+failing variant alone.
+
+The ``reset`` harness checks these invariants along with the property:
+
+* The queue and the generator. Queued steps keep their order, superblock,
+  column and item counts (8 for chroma and 16 for luma in a full column). In
+  the gaps before the apron chroma passes and before the luma pass of the next
+  superblock, the items left in the queue exceed the cycles the generator
+  needs to emit, by 8 and by 7. The step ahead of the first luma step of a
+  superblock is therefore the final chroma step of a full column with at
+  least 6 items to go. These facts are also the ``steps`` task.
+* The CDEF input. Its position, compared as superblock, plane, row and
+  transfer, lies between the superblock before the head step's and the start
+  of the one after it. Once Cr step 0 has popped, the input has taken at
+  least the first two transfers of Cr row 0 in a full column. A Cb line
+  write is pending only within two transfers of the Cb row that caused it,
+  so none is pending while the first luma step of a superblock waits.
+* The stager. A head that needs its luma word has it staged once it leaves
+  item 0. While the first luma step of a superblock waits in the queue, the
+  cycles since it entered plus the items left in the step ahead are at least
+  6, and the word is staged from the fifth cycle on.
+
+The harnesses stand in for the rest of the window unit. The progress
+counters, credits, parameters, copy pointer and stream valids are free
+inputs, and the chroma and tap staging grants are free. The line buffer C
+priorities (the CDEF line write, then the write-backs in order, then the
+staging read) are written out from ``lr_window.sv`` rather than instantiated,
+and the configuration inputs only take legal values. The window clock gates
+are held open, since the registers behind them feed no control path. These
+abstractions were checked by reading the RTL and are not proved.
+
+Two changes to the ``reset`` task show that it is not vacuous. With an
+extra free delay on the staging grant, or with the tag condition dropped
+from the mutant as well, it fails in induction. A simulation of the
+generator alone, with a consumer that never stalls, gave exactly 6 items to
+go when step 0 of superblock (0, 1) entered on a 128 x 62 tile, so the bound
+of 6 is tight. Neither the changes nor the simulation are committed.
+
+abc pdr did not decide the reset case. Earlier runs were stopped after 25 to
+47 minutes, and runs on the generator's head start and on the CDEF line writes
+were stopped after 9 and 7 minutes. k-induction with the invariants above proves
+it in seconds.
