@@ -94,7 +94,12 @@ What was not run
 ----------------
 
 The layout flow still times joint inputs the layout tool's way during
-repair. Sign-off's slack check, which reads the tables, passed on route-4
-(run signoff-2), so no layout was made again for this. The next layout run
-should take the same hook in the flow's timing setup, so that repair sees
-what sign-off sees.
+repair. We tried the same hook in the flow's timing setup (``flow/setup.tcl``,
+for every stage) in a scratch clone of commit c1057da, as run tables-1. The
+flow's own figures then read 2 to 3 ps worse at placement and after the
+tree, as expected, and its ECO ended at +0.40 ps setup and +11.24 ps hold.
+Sign-off's slack check on that layout (``--only slack``, stopped once the SS
+reports were written) gave -1.5 ps of setup in ``func`` and ``idle`` at SS,
+against +3.1 ps for route-4, and +10.4 ps of hold at FF. The change moves
+the placement as a whole, and this draw came out worse, so the flow was not
+changed. Route-4 stays the release layout.
