@@ -141,6 +141,17 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.476 x 211.680
      - signoff-2.rst
+   * - tables-1, flow timing from the cell tables
+     - c1057da and a working-tree hook
+     - GDS
+     - -1.5 (sign-off's, SS); +0.40 by the flow's ECO
+     - 
+     - 
+     - +10.4 (sign-off's, FF)
+     - 
+     - 0
+     - 334.476 x 211.680
+     - views-2.rst
    * - views-2, views of route-4
      - 29ae761 scripts, layout of 7ba5c5e
      - hand-off views
