@@ -163,3 +163,25 @@ DRC the router's markers at the end. Area is the die.
      - 
      - 334.476 x 211.680
      - views-2.rst
+   * - rtl-copies, the RTL comparison on route-4's stages and edits
+     - 7ba5c5e
+     - sign-off's ``rtl`` check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334.476 x 211.680
+     - rtl-copies.rst
+   * - copies-1, copy step keeping each register's loop
+     - 96e0d85 and a working-tree change
+     - GDS
+     - +0.68 (the flow's ECO)
+     - 0
+     - 
+     - +10.19
+     - 
+     - 0
+     - 334.476 x 211.680
+     - rtl-copies.rst
