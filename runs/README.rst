@@ -177,7 +177,7 @@ DRC the router's markers at the end. Area is the die.
    * - copies-1, copy step keeping each register's loop
      - 96e0d85 and a working-tree change
      - GDS
-     - +0.68 (the flow's ECO)
+     - -2.3 (sign-off's, SS); +0.68 by the flow's ECO
      - 0
      - 
      - +10.19

@@ -134,9 +134,12 @@ We then made the copy step keep those sinks on the source (the rule of run
 fb2, for every copied register) in a scratch clone of commit 96e0d85, as run
 copies-1, and took the flow to the GDS. It made 1,742 copies and 784
 inverters (1,682 and 731 in route-4), and the flow's ECO ended at +0.68 ps
-setup and +10.19 ps hold, against +5.63 and +10.10 for route-4. Its RTL
-comparison was stopped, since run fb2 had already shown that the rule leaves
-the ``read_slot`` copies unpaired. The copy step was not changed.
+setup and +10.19 ps hold, against +5.63 and +10.10 for route-4. Sign-off's slack
+check on it (``--only slack``, stopped once the SS reports were written)
+gave -2.3 ps of setup in ``func`` at SS, against +3.1 ps for route-4, and
++22.5 ps of hold at SS. Its RTL comparison was stopped, since run fb2 had
+already shown that the rule leaves the ``read_slot`` copies unpaired. The
+copy step was not changed.
 
 What stays open
 ---------------
