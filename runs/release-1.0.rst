@@ -119,3 +119,6 @@ What stays open
   of this layout then passed every check, run views-2.)
 * The weaknesses listed in the README (mutant 102 across ``rst_n``, the
   narrow-tile schedule check, the small setup margin of the stream ports).
+  (After the release, ``make proof-mutant102`` proved mutant 102 equivalent
+  across ``rst_n``, and the bench's schedule check now bounds narrow last
+  columns, with the ``edge8`` case, commits c1057da and 1eddade.)
