@@ -91,6 +91,13 @@ Runs
        without a partner
      - 2,408 s
 
+   * - as fb2, with the 15 copies of ``read_slot`` also taken out (run fb3,
+       ``-j 4``)
+     - 1,667
+     - OPEN: 344 registers differ, all ``u_window.u_kept.staged``, through
+       the 42 copies of ``inflight``, which find no partner
+     - 2,393 s
+
 Runs of a few more edits (a buffer before each copy's D, copies renamed,
 other subsets) were stopped after the check's first proof round, before its
 verdict, so they decided nothing and are not listed.
@@ -122,8 +129,11 @@ Copies that carry a register's own feedback make the comparison cyclic,
 and keeping those sinks on the source takes the differences from 19,208
 registers to 369 (run fb). Keeping the sinks of every bit's next state on
 the source (run fb2) does not pair the ``read_slot`` copies, whose D pin is
-on the source's own next-state net, so something else about that one-hot
-ring keeps them apart, and we have not found it. The cycle-0 differences
+on the source's own next-state net, and with those taken out as well (run
+fb3) the ``inflight`` copies still find no partner. Both registers select
+or load wide registers (``read_slot`` picks the slot entry of the output
+buffer, ``inflight`` loads the 120-bit ``staged`` words), but what keeps
+their copies apart in the check we have not found. The cycle-0 differences
 behind the ``win_pix`` copies are a separate matter of the check's random
 start.
 
@@ -146,5 +156,6 @@ What stays open
 
 * The RTL comparison of route-4 fails, and ``make equiv`` stands in for it.
   The pending row gives the cause as far as these runs found it.
-* The ``read_slot`` copies: why the check pairs none of them is not known.
+* The ``read_slot`` and ``inflight`` copies: why the check pairs none of
+  them is not known.
 * The ``win_pix`` copies: the random runs' cycle-0 differences.
