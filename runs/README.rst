@@ -174,6 +174,17 @@ DRC the router's markers at the end. Area is the die.
      - 
      - 334.476 x 211.680
      - rtl-copies.rst
+   * - rtl-copies-2, the RTL comparison on edits of route-4's placed design
+     - 7ba5c5e
+     - sign-off's ``rtl`` check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334.476 x 211.680
+     - rtl-copies-2.rst
    * - copies-1, copy step keeping each register's loop
      - 96e0d85 and a working-tree change
      - GDS

@@ -154,8 +154,9 @@ copy step was not changed.
 What stays open
 ---------------
 
+The two questions left here (why the ``read_slot`` and ``inflight`` copies
+find no partner, and where the ``win_pix`` copies' cycle-0 differences come
+from) are taken up in runs/rtl-copies-2.rst.
+
 * The RTL comparison of route-4 fails, and ``make equiv`` stands in for it.
-  The pending row gives the cause as far as these runs found it.
-* The ``read_slot`` and ``inflight`` copies: why the check pairs none of
-  them is not known.
-* The ``win_pix`` copies: the random runs' cycle-0 differences.
+  The pending row gives the cause as runs/rtl-copies-2.rst found it.
