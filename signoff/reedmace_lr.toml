@@ -107,3 +107,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_en tree are added at placement; in functional use scan_en and test_mode are 0"
+
+# LAYOUT COPIES
+# The layout's copies of these registers read other copies (the reset tree's,
+# next_valid's) in their next-state logic, and the RTL comparison pairs none
+# of them; listed, every next state of the routed netlist is proved (run
+# ret_final, runs/rtl-copies-2.rst). Each copy takes its source's D net and
+# clock, and make equiv proves the final netlist equal to the synthesized one
+# with every copy paired to its source.
+[[retimed]]
+registers = ["u_window.u_kept.inflight*", "u_output.read_slot*"]
+reason = "the layout copies of these registers read other layout copies in their next-state logic, which the RTL comparison can not pair; make equiv proves every copy equal to its source (runs/rtl-copies-2.rst)"
