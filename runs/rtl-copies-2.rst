@@ -94,6 +94,28 @@ Runs
      - OPEN: the same 338 differences as xg; the names are not the cause
      - 367 s
 
+Two more runs took route-4's netlists unedited, with the configuration's
+``[[retimed]]`` listing ``u_window.u_kept.inflight*`` and
+``u_output.read_slot*`` (a scratch copy of signoff/reedmace_lr.toml):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - result
+     - time
+   * - ret_final
+     - route-4's routed netlist (6_final), 1,692 copies
+     - OPEN: every next state, clock, reset and macro input proved; 1,007
+       random-run differences, all in cycle 0, in the classifiers' ``s2_*``
+       registers
+     - 2,096 s
+   * - ret_fb2
+     - the netlist of run fb2
+     - OPEN: the same, 1,008 differences
+     - 2,053 s
+
 Diagnosis
 ---------
 
@@ -135,18 +157,31 @@ registers, such as ``s1_gradient``, whose own next-state logic reads
 ``win_pix`` copies. Renaming ``s1_gradient`` changed nothing (r1). The
 differences lie in the first cycle of a random start, a power-up state,
 which sign-off's help lists as not judged. The ``[[retimed]]`` trial of run
-signoff-1 reported 998 differences of the same kind, in the same
-classifier registers, with the same ``win_pix`` copies in its layout.
+signoff-1 (route-2) reported 998 differences of the same kind, in the same
+classifier registers; that layout was not examined again.
 
 Conclusion
 ----------
 
 Every copy is equal to its source from the first clock edge on, and the
-check's own proofs pass once the copies are paired (xg, xn). What fails is
-how the check pairs copies that read other copies, and how its random runs
-start them. Within the 32-sink limit the copy step can not keep copies out
-of one another's next-state logic, so this is listed as a limit of the
-check: the pending row now starts with ``tool:``, and ``make equiv``
-(the synthesized netlist proved equal to the RTL, and the final netlist to
-the synthesized one with every copy paired to its source) stands in for
-it. The copy step was not changed.
+check's own proofs pass once the copies are paired (xg, xn) or once
+``inflight`` and ``read_slot`` are listed under ``[[retimed]]`` (ret_final,
+on the routed netlist itself). Within the 32-sink limit the copy step can
+not keep copies out of one another's next-state logic, so the copy step was
+not changed. Instead:
+
+* signoff/reedmace_lr.toml lists the two registers under ``[[retimed]]``,
+  with that reason, as registers whose copies the check can not follow:
+  ``make equiv`` proves the final netlist equal to the synthesized one with
+  every copy paired to its source, and the synthesized netlist equal to the
+  RTL;
+* what then fails is the random runs' cycle-0 differences behind the
+  ``win_pix`` copies, a power-up state that the check's help says it does
+  not judge, and which the copy step can not avoid: the 106 ``win_pix``
+  bits that have copies reach 29 to 69 sinks without them (run w1's
+  netlist), over the copy step's groups of 27 (the 32-sink limit less the
+  scan chain's sink and a margin for repair). The pending row for it,
+  ``reedmace_lr:rtl:random``, starts with ``tool:``, and ``make equiv``
+  stands in for it.
+
+The whole sign-off run with this configuration is run signoff-3.
