@@ -185,6 +185,17 @@ DRC the router's markers at the end. Area is the die.
      - 
      - 334.476 x 211.680
      - rtl-copies-2.rst
+   * - signoff-3, whole sign-off run with ``[[retimed]]`` for two registers
+     - b73a3cf
+     - whole sign-off run
+     - +3.1
+     - 0
+     - 
+     - +1.8 (at SS; +8.6 at FF)
+     - 
+     - 0
+     - 334.476 x 211.680
+     - signoff-3.rst
    * - copies-1, copy step keeping each register's loop
      - 96e0d85 and a working-tree change
      - GDS

@@ -94,7 +94,7 @@ Runs
      - OPEN: the same 338 differences as xg; the names are not the cause
      - 367 s
 
-Two more runs took route-4's netlists unedited, with the configuration's
+Three more runs took route-4's netlists unedited, with the configuration's
 ``[[retimed]]`` listing ``u_window.u_kept.inflight*`` and
 ``u_output.read_slot*`` (a scratch copy of signoff/reedmace_lr.toml):
 
@@ -115,6 +115,10 @@ Two more runs took route-4's netlists unedited, with the configuration's
      - the netlist of run fb2
      - OPEN: the same, 1,008 differences
      - 2,053 s
+   * - ret_win
+     - 6_final, with ``u_window.u_issue.win_pix*`` listed as well (``-j 1``)
+     - OPEN: the same, 977 differences; not adopted
+     - 2,582 s
 
 Diagnosis
 ---------
