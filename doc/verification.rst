@@ -631,6 +631,12 @@ The third run (``runs/mutants-3.rst``) caught 29 of 30 and 16 of 20. Coverage
 reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
 ``BANK_CUT`` branch of ``lr_apb_main.sv``.
 
+The RTL change of runs/rtl-constants.rst moved the harness's numbering by
+one. The same five mutants survive and are now numbered 11, 93, 102, 103
+and 110; the mutant that ``make proof-mutant102`` proves equivalent is 103,
+and the head-valid mutant, equivalent as argued below, is 102. The proof
+target keeps its former number.
+
 Mutant 102 proof
 ~~~~~~~~~~~~~~~~
 

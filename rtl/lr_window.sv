@@ -401,6 +401,15 @@ module lr_window #(
   logic [4:0]       prime_blocked;
   logic [119:0]     stripe_bus;
 
+  // Job bits that each kind of job never sets, from the job tables
+  localparam logic [4:0][1:0] SOURCE_UNSET       = {2'b01, 2'b01, 2'b11, 2'b00, 2'b10};
+  localparam logic [4:0]      ODD_UNSET          = 5'b00101;
+  localparam logic [4:0][7:0] BASE_UNSET         = {8'h00, 8'h00, 8'h06, 8'h06, 8'h06};
+  localparam logic [4:0][1:0] PART_UNSET         = {2'b11, 2'b11, 2'b11, 2'b11, 2'b00};
+  localparam logic [4:0][4:0] GROUPS_UNSET       = {5'h10, 5'h10, 5'h00, 5'h00, 5'h00};
+  localparam logic [4:0]      KEPT_ODD_UNSET     = 5'b00111;
+  localparam logic [4:0][7:0] KEPT_ADDRESS_UNSET = {8'h20, 8'h32, 8'h1d, 8'h18, 8'h3c};
+
   for (genvar k = 0; k < 5; k++) begin : g_prime
     lr_window_jobs #(
       .KIND (k)
@@ -442,7 +451,14 @@ module lr_window #(
 
       lr_window_primer #(
         .SB   (3),
-        .LEFT (4)
+        .LEFT (4),
+        .SOURCE_UNSET       (SOURCE_UNSET[k]),
+        .ODD_UNSET          (ODD_UNSET[k]),
+        .BASE_UNSET         (BASE_UNSET[k]),
+        .PART_UNSET         (PART_UNSET[k]),
+        .GROUPS_UNSET       (GROUPS_UNSET[k]),
+        .KEPT_ODD_UNSET     (KEPT_ODD_UNSET[k]),
+        .KEPT_ADDRESS_UNSET (KEPT_ADDRESS_UNSET[k])
       ) u_primer (
         .clk              (clk),
         .rst_n            (rst_n),
@@ -487,7 +503,14 @@ module lr_window #(
     end else begin : g_luma
       lr_window_primer #(
         .SB   (3),
-        .LEFT (6)
+        .LEFT (6),
+        .SOURCE_UNSET       (SOURCE_UNSET[k]),
+        .ODD_UNSET          (ODD_UNSET[k]),
+        .BASE_UNSET         (BASE_UNSET[k]),
+        .PART_UNSET         (PART_UNSET[k]),
+        .GROUPS_UNSET       (GROUPS_UNSET[k]),
+        .KEPT_ODD_UNSET     (KEPT_ODD_UNSET[k]),
+        .KEPT_ADDRESS_UNSET (KEPT_ADDRESS_UNSET[k])
       ) u_primer (
         .clk              (clk),
         .rst_n            (rst_n),

@@ -196,11 +196,13 @@ module lr_window_bound (
     end
   end
 
+  logic [119:0] stripe_word;
+
   always_ff @(posedge clk) begin
     if (take) begin
       gather[third[0]] <= bnd_data;
       if (completes) begin
-        stripe_data    <= {8'd0, bnd_data, third == 2'd2 ? gather[1] : bnd_data,
+        stripe_word    <= {bnd_data, third == 2'd2 ? gather[1] : bnd_data,
                            third != 2'd0 ? gather[0] : bnd_data};
         stripe_address <= luma ? {column, 1'b0, code[1:0]} : {column, 1'b1, code[2:1]};
         pending_macro  <= 6'b000001 << ((luma ? 3'd0 : (code[0] ? 3'd3 : 3'd0)) + word);
@@ -210,6 +212,7 @@ module lr_window_bound (
     end
   end
 
+  assign stripe_data    = {8'd0, stripe_word};
   assign stripe_request = pending ? pending_macro : 6'd0;
 
   // WRITTEN ROWS

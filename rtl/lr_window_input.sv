@@ -239,11 +239,13 @@ module lr_window_input (
     end
   end
 
+  logic [119:0] line_word;
+
   always_ff @(posedge clk) begin
     if (chroma_free) begin
       gather[third[0]] <= in_data;
       if (third == 2'd2 || in_row_end) begin
-        line_data    <= {8'd0, in_data, third == 2'd2 ? gather[1] : in_data,
+        line_word    <= {in_data, third == 2'd2 ? gather[1] : in_data,
                          third != 2'd0 ? gather[0] : in_data};
         line_address <= row_base + 8'(in_transfer / 4'd3);
         pending_odd  <= in_plane == 2'd2;
@@ -251,6 +253,7 @@ module lr_window_input (
     end
   end
 
+  assign line_data    = {8'd0, line_word};
   assign line_request = pending ? (pending_odd ? 2'b10 : 2'b01) : 2'b00;
   assign line_idle    = !pending && !chroma_free;
 

@@ -74,7 +74,9 @@ module lr_window_kept (
   end
 
   // LUMA WRITE-BACKS
-  logic [2:0] luma_valid;
+  logic [2:0]        luma_valid;
+  logic [2:0][119:0] luma_word;
+  logic [1:0][119:0] chroma_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,12 +87,24 @@ module lr_window_kept (
   end
 
   for (genvar w = 0; w < 3; w++) begin : g_luma
-    always_ff @(posedge clk) begin
-      if (luma_write[w]) begin
-        luma_address[w] <= luma_write_address[w];
-        luma_data[w]    <= {8'd0, luma_write_data[w]};
+    // Row 62 always goes to the same word, so its address is not held.
+    if (w == 2) begin : g_fixed
+      assign luma_address[w] = luma_write_address[w];
+    end else begin : g_held
+      always_ff @(posedge clk) begin
+        if (luma_write[w]) begin
+          luma_address[w] <= luma_write_address[w];
+        end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (luma_write[w]) begin
+        luma_word[w] <= luma_write_data[w];
+      end
+    end
+
+    assign luma_data[w] = {8'd0, luma_word[w]};
   end
 
   assign luma_request = luma_valid;
@@ -117,12 +131,16 @@ module lr_window_kept (
         end
         if (chroma_write_part[p] == 2'd2 || chroma_write_flush[p]) begin
           chroma_address[p] <= chroma_write_address[p];
-          chroma_data[p]    <= {8'd0, chroma_write_data[p],
+          chroma_word[p]    <= {chroma_write_data[p],
                                 chroma_write_part[p] == 2'd2 ? gather[p][1] : chroma_write_data[p],
                                 chroma_write_part[p] != 2'd0 ? gather[p][0] : chroma_write_data[p]};
         end
       end
     end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_chroma_data
+    assign chroma_data[p] = {8'd0, chroma_word[p]};
   end
 
   assign chroma_request = chroma_valid;

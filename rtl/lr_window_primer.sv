@@ -1,7 +1,15 @@
 // Pushes one stored row into a row buffer, one sample group a cycle.
 module lr_window_primer #(
   parameter int SB   = 3,     // slot index bits
-  parameter int LEFT = 6      // left margin, samples
+  parameter int LEFT = 6,     // left margin, samples
+  // job bits that this primer's kind of job never sets
+  parameter logic [1:0] SOURCE_UNSET       = '0,
+  parameter logic       ODD_UNSET          = 1'b0,
+  parameter logic [7:0] BASE_UNSET         = '0,
+  parameter logic [1:0] PART_UNSET         = '0,
+  parameter logic [4:0] GROUPS_UNSET       = '0,
+  parameter logic       KEPT_ODD_UNSET     = 1'b0,
+  parameter logic [7:0] KEPT_ADDRESS_UNSET = '0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -52,30 +60,48 @@ module lr_window_primer #(
 
   // JOB, held while it runs
   logic [SB-1:0] held_slot;
-  logic [1:0] held_source;
-  logic held_odd;
-  logic [7:0] held_base;
-  logic [1:0] held_part;
-  logic [4:0] held_groups;
+  logic [1:0] hold_source;
+  logic hold_odd;
+  logic [7:0] hold_base;
+  logic [1:0] hold_part;
+  logic [4:0] hold_groups;
   logic held_replicate;
-  logic held_kept_odd;
-  logic [7:0] held_kept_address;
+  logic hold_kept_odd;
+  logic [7:0] hold_kept_address;
   logic [1:0] held_kept_part;
 
   always_ff @(posedge clk) begin
     if (job_take) begin
       held_slot <= job_slot;
-      held_source <= job_source;
-      held_odd <= job_odd;
-      held_base <= job_base;
-      held_part <= job_part;
-      held_groups <= job_groups;
+      hold_source <= job_source;
+      hold_odd <= job_odd;
+      hold_base <= job_base;
+      hold_part <= job_part;
+      hold_groups <= job_groups;
       held_replicate <= job_replicate;
-      held_kept_odd <= job_kept_odd;
-      held_kept_address <= job_kept_address;
+      hold_kept_odd <= job_kept_odd;
+      hold_kept_address <= job_kept_address;
       held_kept_part <= job_kept_part;
     end
   end
+
+  // Bits that the jobs never set are read as 0, so that no register is left
+  // holding a constant that the RTL comparison could not pair.
+  logic [1:0] held_source;
+  logic held_odd;
+  logic [7:0] held_base;
+  logic [1:0] held_part;
+  logic [4:0] held_groups;
+  logic held_kept_odd;
+  logic [7:0] held_kept_address;
+
+  assign held_source       = hold_source & ~SOURCE_UNSET;
+  assign held_odd          = hold_odd & ~ODD_UNSET;
+  assign held_base         = hold_base & ~BASE_UNSET;
+  assign held_part         = hold_part & ~PART_UNSET;
+  assign held_groups       = hold_groups & ~GROUPS_UNSET;
+  assign held_kept_odd     = hold_kept_odd & ~KEPT_ODD_UNSET;
+  assign held_kept_address = hold_kept_address & ~KEPT_ADDRESS_UNSET;
 
   // The kept word is read beside the groups and the left margin goes in with
   // the last group, when the job is done.

@@ -133,7 +133,7 @@ module lr_window_steps #(
   logic signed [7:0] cdef_last_row;
   logic              has_refs;
   logic signed [7:0] tap_low;
-  logic signed [7:0] tap_high;
+  logic [6:0]        tap_high;
   logic signed [7:0] tap_start;      // first row that computes a tap pair
   logic              tap_apron;
 
@@ -214,6 +214,16 @@ module lr_window_steps #(
     end
   end
 
+  // Bit 1 of a first tap row (0, -3 or 61) and bit 0 of a first tap pair's
+  // row (-2 or 30) are always 0, so they are not read and hold no register.
+  logic signed [7:0] tap_low_row;
+  logic signed [7:0] tap_start_row;
+  logic signed [7:0] tap_high_row;
+
+  assign tap_low_row   = tap_low & ~8'sd2;
+  assign tap_start_row = tap_start & ~8'sd1;
+  assign tap_high_row  = $signed({1'b0, tap_high});
+
   always_ff @(posedge clk) begin
     if (active && !stall && !setup) begin
       a_row      <= u;
@@ -222,11 +232,11 @@ module lr_window_steps #(
       a_cdef     <= u <= cdef_last_row;
       a_word     <= chroma_word;
       a_third    <= chroma_third;
-      a_tap      <= taps && u >= tap_start;
-      a_ref_a    <= reference(t, has_refs, tap_low);
-      a_ref_b    <= reference(t + 8'sd1, has_refs, tap_low);
-      a_tap_a    <= clamp(t, tap_low, tap_high);
-      a_tap_b    <= clamp(t + 8'sd1, tap_low, tap_high);
+      a_tap      <= taps && u >= tap_start_row;
+      a_ref_a    <= reference(t, has_refs, tap_low_row);
+      a_ref_b    <= reference(t + 8'sd1, has_refs, tap_low_row);
+      a_tap_a    <= clamp(t, tap_low_row, tap_high_row);
+      a_tap_b    <= clamp(t + 8'sd1, tap_low_row, tap_high_row);
     end
   end
 
@@ -487,7 +497,7 @@ module lr_window_steps #(
           cdef_last_row <= 8'sd29;
           has_refs      <= !top;
           tap_low       <= top ? 8'sd0 : -8'sd3;
-          tap_high      <= h_less >= 7'd60 ? 8'sd60 : $signed({1'b0, h_less});
+          tap_high      <= h_less >= 7'd60 ? 7'd60 : h_less;
           tap_start     <= -8'sd2;
           tap_apron     <= 1'b0;
           u             <= -8'sd4;
@@ -525,7 +535,7 @@ module lr_window_steps #(
           cdef_last_row <= 8'sd29;
           has_refs      <= 1'b1;
           tap_low       <= 8'sd61;
-          tap_high      <= $signed({1'b0, h_less});
+          tap_high      <= h_less;
           tap_start     <= 8'sd30;
           tap_apron     <= 1'b1;
           u             <= 8'sd28;
@@ -536,7 +546,7 @@ module lr_window_steps #(
       chroma_third <= '0;
     end else if (active && !stall) begin
       u <= u + 8'sd1;
-      if (taps && u >= tap_start) begin
+      if (taps && u >= tap_start_row) begin
         t <= t + 8'sd2;
       end
       if (chroma_third == 2'd2) begin
