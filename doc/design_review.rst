@@ -58,9 +58,9 @@ routed layout are marked as such.
      - high
      - Stage 4 takes the bank read, mode mux and coefficient register, and
        the multiply-accumulate is three stages (plan.rst, Pipeline).
-     - ``make stage-fill`` on the routed layout of run route-4, in the
-       whole run signoff-2: stages 1 to 7 use 97%, 98%, 95%, 83% (stage 4,
-       the bank read, excepted), 98%, 98% and 97% of the period on
+     - ``make stage-fill`` on the routed layout of run route-5, in the
+       whole run signoff-4: stages 1 to 7 use 98%, 98%, 97%, 85% (stage 4,
+       the bank read, excepted), 98%, 98% and 95% of the period on
        extracted wires at SS, so every stage but the bank read holds at
        least 476 ps
    * - R6
@@ -105,8 +105,8 @@ routed layout are marked as such.
      - medium
      - Every wide control net, resets included, is a register tree copied
        at placement so that no register drives more than 32 sinks.
-     - ``make register-fanout`` on the routed layout of run route-4, in the
-       whole run signoff-2: no register drives more than 32 sinks. The
+     - ``make register-fanout`` on the routed layout of run route-5, in the
+       whole run signoff-4: no register drives more than 32 sinks. The
        main-reset flag got a register level after its synchronizer (commit
        821b4b7), and the copy step runs again before the repair on global
        routes, after which no repair rebuilds logic
@@ -117,8 +117,8 @@ routed layout are marked as such.
      - Every port register stands at its pins; budgets count from the mean
        clock arrival.
      - sign-off timing of the port paths and port-register skew in every
-       mode and corner, run signoff-2 on the layout of route-4 (slack and
-       clocks pass; port registers within 20.2 ps of the mean arrival)
+       mode and corner, run signoff-4 on the layout of route-5 (slack and
+       clocks pass; port registers within 19.9 ps of the mean arrival)
    * - R12
      - The tile-corner superblock of a picture whose height is a multiple of
        64 takes more than the budget, which a mean over full superblocks

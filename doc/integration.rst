@@ -10,13 +10,14 @@ instances. Each must carry 2.0 Gsample/s for 8K at 120 frames per second,
 and an instance filters up to 5.3 Gsample/s (doc/plan.rst).
 
 The figures below come from the routed layout of run route-4
-(runs/route-4.rst), from the hand-off views built from it and from the
-whole sign-off run signoff-2 on it (runs/signoff-2.rst), and each table
-names its run. The block is not signed off. Run signoff-2 ended in SIGNOFF
-OPEN, with every check passed but sign-off's RTL comparison of the final
-netlist, which stays open as a fault of that check while our own
-equivalence check proves the netlist equal to the RTL. Setup at SS is met
-by 3.1 ps and hold by 1.8 ps.
+(runs/route-4.rst), Release 1.0, from the hand-off views built from it and
+from the whole sign-off run signoff-2 on it (runs/signoff-2.rst), and each
+table names its run. Run signoff-2 ended in SIGNOFF OPEN, with sign-off's
+RTL comparison open. The RTL change of commit 154b362 gave a new layout,
+route-5, which run signoff-4 signed off (SIGNOFF PASS). Its pins moved
+within their edge regions, its die is 2.16 um lower (334.368 x 209.520 um)
+and its port timing differs (runs/views-route-5/check_timing.txt). This
+note has not been redone for route-5 yet.
 
 Outline
 -------

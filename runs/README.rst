@@ -4,10 +4,12 @@ Runs
 The RTL is frozen from commit ee25333 on. Commit 821b4b7 made the one
 change that the routed runs asked for: a register level after the main-reset
 synchronizer, whose last stage drove 52 sinks on route-2 and may not be
-copied. Any later change needs a reason from a report, a review or a failing
-test.
+copied. Commit 154b362 stopped holding 107 register bits that only ever hold
+a constant, the 103 points that sign-off's RTL comparison left to random
+runs in run signoff-3 among them (rtl-constants.rst). Any later change needs
+a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the main figures of run signoff-2, written by ``make
+``signoff.csv`` holds the main figures of run signoff-4, written by ``make
 signoff SIGNOFF_OPTIONS=--record`` (``signoff run ... -j 4 --record``);
 sign-off's record check holds later whole runs to it.
 
@@ -207,3 +209,36 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.476 x 211.680
      - rtl-copies.rst
+   * - rtl-constants, the RTL comparison without constant registers
+     - ad1333a configuration, 154b362 RTL
+     - sign-off's ``rtl`` check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334.476 x 211.680
+     - rtl-constants.rst
+   * - route-5
+     - 154b362
+     - GDS
+     - +6.3 (flow); +6.0 (sign-off's, SS)
+     - 0
+     - 
+     - +10.1 (flow, FF); +7.9 (sign-off's)
+     - 0
+     - 0
+     - 334.476 x 211.680
+     - route-5.rst
+   * - signoff-4, whole sign-off run on route-5
+     - 154b362
+     - whole sign-off run
+     - +6.0
+     - 0
+     - 
+     - +7.9 (at FF; +15.8 at SS)
+     - 
+     - 0
+     - 334.368 x 209.520
+     - signoff-4.rst

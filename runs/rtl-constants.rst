@@ -33,8 +33,8 @@ has been loaded:
 * bit 7 of ``tap_high`` (at most 60), bit 1 of ``tap_low`` (0, -3 or 61)
   and bit 0 of ``tap_start`` (-2 or 30) in the step sequencer.
 
-Synthesis keeps such registers (register policy ``keep`` with every
-constant register kept, so that registers pair by name). Bits that only
+Synthesis keeps such registers, since it is set to keep every register of
+the RTL, constant ones included, so that registers pair by name. Bits that only
 ever hold 1 once loaded, such as bits 0 and 5 to 7 of the same row-62
 address, were proved and are not among the 103. Once the 103 points rest on
 random runs, those runs start the layout's copies of ``win_pix`` from
