@@ -34,6 +34,14 @@ $(VIEWS_STAMP):
 	rm -f $(VIEWS_WORK)/inputs.*
 	touch $@
 
+# The routed DEF's digest, which the header of each committed view names
+VIEWS_DIGEST := $(VIEWS_WORK)/layout.sha256
+views_header = python3 scripts/views_header.py $(1) --layout $(VIEWS_RUN)/6_final.def --digest $(VIEWS_DIGEST)
+
+$(VIEWS_DIGEST): $(VIEWS_STAMP)
+	sha256sum $(VIEWS_RUN)/6_final.def > $@.run
+	mv $@.run $@
+
 # One layout session: $(1) script, $(2) variables, $(3) log. A failed
 # session leaves no target behind.
 views_layout = $(VIEWS_ENV) $(2) timeout $(VIEWS_TIMEOUT) $(LAYOUT) scripts/$(1).tcl > $(3) 2>&1 \
@@ -43,13 +51,25 @@ VIEWS_FILES := $(VIEW).gds $(VIEW).v $(VIEW).lef \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEW).$(corner).spef $(VIEW).$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEW).$(mode).sdc)
 
-.PHONY: views views-check views-check-lef views-check-ports views-check-timing views-check-sdc views-check-gds
+.PHONY: views views-update views-check views-check-lef views-check-ports views-check-timing views-check-sdc views-check-gds
 
 # At most two tool sessions at a time, each with its own threads, since the
 # flow may be running beside them.
 .NOTPARALLEL: views views-check
 
 views: $(VIEWS_FILES) $(VIEWS_EXCERPTS)/views.txt
+
+# COMMITTED VIEWS
+# The small views are committed in views/, and sign-off holds them equal to
+# the ones just built. views-update copies a new build in after a layout
+# change.
+COMMITTED_VIEWS := views
+COMMITTED_VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP).$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(TOP).$(mode).sdc)
+
+views-update: views
+	mkdir -p $(COMMITTED_VIEWS)
+	for file in $(COMMITTED_VIEW_FILES); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; done
 
 views-check: views-check-gds views-check-lef views-check-ports views-check-sdc views-check-timing
 
@@ -67,9 +87,10 @@ $(VIEW).%.spef: $(VIEWS_STAMP) scripts/views_extract.tcl flow/setup.tcl flow/set
 	$(call views_layout,views_extract,VIEWS_CORNER=$*,$(VIEWS_WORK)/extract_$*.log)
 
 # ABSTRACT
-$(VIEW).lef: $(VIEWS_STAMP) scripts/views_abstract.tcl scripts/views_lef.py
+$(VIEW).lef: $(VIEWS_STAMP) $(VIEWS_DIGEST) scripts/views_abstract.tcl scripts/views_lef.py scripts/views_header.py
 	$(call views_layout,views_abstract,,$(VIEWS_WORK)/abstract.log)
 	python3 scripts/views_lef.py --abstract $(VIEWS_WORK)/abstract.lef --straps $(VIEWS_WORK)/straps.txt -o $@
+	$(call views_header,$@)
 
 # CONSTRAINTS
 # Each mode's SDC is read from the project's root, as the flow reads it, and
@@ -77,20 +98,23 @@ $(VIEW).lef: $(VIEWS_STAMP) scripts/views_abstract.tcl scripts/views_lef.py
 # writer names the SS library of each driving cell, which no FF session has,
 # so the name is taken out and the cell alone is given.
 $(VIEW).%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/common.sdc $(VIEWS_SIGNOFF_SDC) \
-  $(VIEW).SS.spef $(VIEW).FF.spef scripts/views_sdc.tcl
+  $(VIEW).SS.spef $(VIEW).FF.spef $(VIEWS_DIGEST) scripts/views_sdc.tcl scripts/views_header.py
 	$(call views_layout,views_sdc,VIEWS_SDC=$< VIEWS_SDC_KIND=source VIEWS_SDC_OUT=$@.run \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/figures.$*.source.txt,$(VIEWS_WORK)/sdc_$*.log)
 	(echo "# $(TOP), mode $*: constraints/$*.sdc as read on the routed layout, written flat"; \
 	  sed -E 's/^set_driving_cell -library [^ ]+ /set_driving_cell /' $@.run) > $@
 	rm -f $@.run
+	$(call views_header,$@)
 
 # TIMING MODELS
 # The functional SDC without its driving cells
 $(VIEWS_WORK)/func.model.sdc: $(VIEW).func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEW).%.lib: $(VIEW).%.spef $(VIEWS_WORK)/func.model.sdc scripts/views_model.tcl tools/timing_tables.tcl
+$(VIEW).%.lib: $(VIEW).%.spef $(VIEWS_WORK)/func.model.sdc $(VIEWS_DIGEST) scripts/views_model.tcl \
+  tools/timing_tables.tcl scripts/views_header.py
 	$(call views_layout,views_model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func.model.sdc,$(VIEWS_WORK)/model_$*.log)
+	$(call views_header,$@)
 
 # HEADERS
 $(VIEWS_EXCERPTS)/views.txt: $(VIEWS_FILES) scripts/views_check.py

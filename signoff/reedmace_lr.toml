@@ -118,3 +118,17 @@ reason = "scan flops, chains and the scan_en tree are added at placement; in fun
 [[retimed]]
 registers = ["u_window.u_kept.inflight*", "u_output.read_slot*"]
 reason = "the layout copies of these registers read other layout copies in their next-state logic, which the RTL comparison can not pair; make equiv proves every copy equal to its source (runs/rtl-copies-2.rst)"
+
+# HAND-OFF VIEWS
+# The committed small views of the signed-off layout (make views-update)
+[[rebuilt]]
+committed = "views/reedmace_lr.lef"
+built = "build/views/reedmace_lr.lef"
+
+[[rebuilt]]
+committed = "views/reedmace_lr.*.lib"
+built = "build/views/reedmace_lr.*.lib"
+
+[[rebuilt]]
+committed = "views/reedmace_lr.*.sdc"
+built = "build/views/reedmace_lr.*.sdc"
