@@ -159,3 +159,33 @@ views-check-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/figures.$(mode).vie
 views-check-timing: $(VIEW).SS.lib $(VIEW).FF.lib $(VIEWS_WORK)/time.func.SS.txt $(VIEWS_WORK)/time.func.FF.txt
 	@$(call views_excerpt,python3 scripts/views_check.py timing --work $(VIEWS_WORK) --views $(VIEWS_DIR) --top $(TOP) \
 	  --corners $(VIEWS_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS),check_timing)
+
+# CHECKS ON THE FILES PRESENT
+# The read-back comparisons without prerequisites, for a copy of the build
+# that holds only some of the views. Nothing is rebuilt, and a missing file
+# fails the check. The SDC check times each written SDC again first, because
+# its figures come from that session.
+.PHONY: views-recheck-gds views-recheck-lef views-recheck-ports views-recheck-sdc views-recheck-timing
+
+views-recheck-gds:
+	@$(PYTHON_EXE) scripts/views_check.py gds --gds $(VIEW).gds --def $(VIEWS_RUN)/6_final.def --top $(TOP)
+
+views-recheck-lef:
+	@python3 scripts/views_check.py lef --lef $(VIEW).lef --def $(VIEWS_RUN)/6_final.def
+
+views-recheck-ports:
+	@python3 scripts/views_check.py ports --netlist $(VIEW).v --top $(TOP) \
+	  --liberty $(VIEW).SS.lib $(VIEW).FF.lib --sdc $(VIEW).func.sdc
+
+views-recheck-sdc:
+	@for mode in $(VIEWS_MODES); do \
+	  figures=$(VIEWS_WORK)/figures.$$mode.view.txt; \
+	  $(VIEWS_ENV) VIEWS_SDC=$(VIEW).$$mode.sdc VIEWS_SDC_KIND=view VIEWS_FIGURES=$$figures \
+	    timeout $(VIEWS_TIMEOUT) $(LAYOUT) scripts/views_sdc.tcl > $(VIEWS_WORK)/figures_$$mode.log 2>&1 \
+	    || { rm -f $$figures; tail -n 5 $(VIEWS_WORK)/figures_$$mode.log; exit 1; }; \
+	done
+	@python3 scripts/views_check.py sdc --work $(VIEWS_WORK) --views $(VIEWS_DIR) --top $(TOP) --modes $(VIEWS_MODES)
+
+views-recheck-timing:
+	@python3 scripts/views_check.py timing --work $(VIEWS_WORK) --views $(VIEWS_DIR) --top $(TOP) \
+	  --corners $(VIEWS_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS)
