@@ -136,11 +136,11 @@ check-floorplan: $(PLACE_STAMP)
 
 # SIGN-OFF
 # The command judges the routed design in every mode and corner; the
-# project's own scripts cover what it does not measure. The views and the
-# scripts' outputs are built first, because the command compares the
-# committed views with the built ones and plants its faults in a copy of the
-# build. The views are built beside the scripts, on their own threads. Every
-# step runs even after a failure, and the target fails if any did.
+# project's own scripts cover what it does not measure. The views with their
+# read-back checks, and the scripts, run first, because the command compares
+# the committed views with the built ones and plants its faults in a copy of
+# the build. The views are built beside the scripts, on their own threads.
+# Every step runs even after a failure, and the target fails if any did.
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv,
 # which later whole runs are held to; --release applies the release bars.
 SIGNOFF_JOBS := 4
@@ -149,10 +149,11 @@ SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idl
 
 signoff: $(RUN_DIR)/6_final.gds
 	status=0; mkdir -p build; \
-	$(MAKE) --no-print-directory views > build/signoff_views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory views views-check > build/signoff_views.log 2>&1 & views=$$!; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { status=1; echo "signoff script $$script: FAIL"; }; \
 	done; \
 	wait $$views || { status=1; tail -n 20 build/signoff_views.log; echo "signoff views: FAIL"; }; \
+	grep -e "^PASS" -e "^FAIL" build/signoff_views.log; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
