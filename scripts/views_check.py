@@ -48,7 +48,11 @@ def unquote(text):
 
 
 def read_liberty(path):
-    text = open(path).read().replace("\\\n", " ")
+    return parse_liberty(open(path).read(), path)
+
+
+def parse_liberty(text, path):
+    text = text.replace("\\\n", " ")
     tokens = [token for token in TOKEN.findall(text) if not token.startswith("/*")]
     position = 0
 
