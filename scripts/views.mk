@@ -51,7 +51,8 @@ VIEWS_FILES := $(VIEW).gds $(VIEW).v $(VIEW).lef \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEW).$(corner).spef $(VIEW).$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEW).$(mode).sdc)
 
-.PHONY: views views-update views-check views-check-lef views-check-ports views-check-timing views-check-sdc views-check-gds
+.PHONY: views views-update views-check views-check-lef views-check-ports views-check-timing views-check-sdc views-check-gds \
+  views-check-note views-recheck-note integration-tables
 
 # At most two tool sessions at a time, each with its own threads, since the
 # flow may be running beside them.
@@ -71,7 +72,7 @@ views-update: views
 	mkdir -p $(COMMITTED_VIEWS)
 	for file in $(COMMITTED_VIEW_FILES); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; done
 
-views-check: views-check-gds views-check-lef views-check-ports views-check-sdc views-check-timing
+views-check: views-check-gds views-check-lef views-check-ports views-check-sdc views-check-timing views-check-note
 
 # GDS AND NETLIST
 # The merged layout that sign-off judged, and the netlist that the router
@@ -189,3 +190,25 @@ views-recheck-sdc:
 views-recheck-timing:
 	@python3 scripts/views_check.py timing --work $(VIEWS_WORK) --views $(VIEWS_DIR) --top $(TOP) \
 	  --corners $(VIEWS_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS)
+
+# INTEGRATION NOTE
+# The tables of doc/integration.rst are generated from the committed views.
+# The check builds them again from $(VIEWS_DIR) and compares them with the
+# committed ones: port timing within 1% or 0.5 ps, the rest exactly.
+NOTE_VIEWS := views
+NOTE_TABLES := doc/integration
+NOTE_BUILD ?= build/integration
+NOTE_COMPARE = python3 scripts/integration_tables.py compare --views $(VIEWS_DIR) --out $(NOTE_BUILD) \
+  --committed $(NOTE_TABLES) --note doc/integration.rst --target $@
+
+integration-tables:
+	python3 scripts/integration_tables.py write --views $(NOTE_VIEWS) --out $(NOTE_TABLES) --target $@
+
+views-check-note: $(VIEW).lef $(VIEW).SS.lib $(VIEW).FF.lib $(VIEW).func.sdc
+	@$(call views_excerpt,$(NOTE_COMPARE),check_note)
+
+# The same comparison on whatever $(VIEWS_DIR) holds, with no prerequisites,
+# so that a copy of a built tree is checked without rebuilding its views. A
+# missing view fails.
+views-recheck-note:
+	@$(NOTE_COMPARE)
