@@ -9,44 +9,52 @@ its clocks at its north edge. It is hardened flat in ASAP7 at 680 ps
 instances. Each must carry 2.0 Gsample/s for 8K at 120 frames per second,
 and an instance filters up to 5.3 Gsample/s (doc/plan.rst).
 
-The figures below come from the routed layout of run route-4
-(runs/route-4.rst), Release 1.0, from the hand-off views built from it and
-from the whole sign-off run signoff-2 on it (runs/signoff-2.rst), and each
-table names its run. Run signoff-2 ended in SIGNOFF OPEN, with sign-off's
-RTL comparison open. The RTL change of commit 154b362 gave a new layout,
-route-5, which run signoff-4 signed off (SIGNOFF PASS). Its pins moved
-within their edge regions, its die is 2.16 um lower (334.368 x 209.520 um)
-and its port timing differs (runs/views-route-5/check_timing.txt). This
-note has not been redone for route-5 yet.
+This note covers release 1.1 (route-5, signed off by run signoff-4). The
+layout is that of run route-5 (runs/route-5.rst), built from the RTL of
+commit 154b362, and run signoff-4 (runs/signoff-4.rst) is the whole
+sign-off run on it, which ended in SIGNOFF PASS. The release bars
+(``signoff run ... --release``) have not been run on route-5. Release 1.0
+was the layout of run route-4 (runs/release-1.0.rst). Against route-4,
+359 of the 371 pins of the LEF abstract have moved, the die is 2.16 um
+lower and the port timing differs.
+
+Every figure names its run. The tables of the outline, the pins, the port
+timing and the supply pins are generated from the committed views in
+views/ (the LEF abstract, the Liberty models at SS and FF and the SDC of
+each mode, all of route-5) by ``make integration-tables``. ``make
+views-check`` builds the same tables again from the views just built and
+fails if they differ from the committed ones (``views-check-note``, below).
 
 Outline
 -------
+
+.. include:: integration/outline.rst
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - die
-     - 334.476 x 211.680 um (70,801.9 um2), origin at (0, 0)
    * - core
-     - 2.160 to 332.316 um by 2.160 to 209.520 um (330.156 x 207.360 um,
-       68,461.1 um2)
+     - 2.160 to 332.208 um by 2.160 to 207.360 um (330.048 x 205.200 um,
+       67,725.8 um2)
    * - standard cells
-     - 143,513 (23,492.4 um2), 67.1% of the core with the SRAMs
+     - 141,208 (23,207.9 um2), 67.4% of the core with the SRAMs
    * - SRAMs
      - two rows of eight, x 2.16 to 170.08 um, south row y 2.16 to 86.16 um,
-       north row y 125.52 to 209.52 um
+       north row y 123.36 to 207.36 um
    * - band between the SRAM rows
-     - y 86.16 to 125.52 um
+     - y 86.16 to 123.36 um
 
-Figures of run route-4 (6_final.def). The DEF lists 888,018 components. We
-counted as standard cells every component except the 16 SRAMs, the 735,116
-fillers (``FILLER*``) and the 9,373 taps and end caps (both
-``TAPCELL_ASAP7_75t_R``). Areas are the LEF sizes of the masters. Sign-off's
-limits lock the die area to 70,000 to 71,600 um2, so a later run keeps the
-outline within about 1%. The pin placer sets the pins inside fixed regions
-of each edge (below), and a later run may move them within those regions.
+Figures of run route-5, from the 6_final.def of the signoff-4 build. The
+DEF lists 870,254 components. We counted as standard cells every component
+except the 16 SRAMs, the 719,725 fillers (``FILLER*``) and the 9,305 taps
+and end caps (both ``TAPCELL_ASAP7_75t_R``). Areas are the LEF sizes of the
+masters. The floorplan sizes the core from the synthesized cells and flops,
+and route-5 has 107 fewer flops than route-4, so its core, its north SRAM
+row and the top of its band are 2.16 um lower. Sign-off's limits
+lock the die area to 70,000 to 71,600 um2, so a later run keeps the outline
+within about 1%.
 
 Pins
 ----
@@ -57,7 +65,7 @@ pin centres along the edge from the die's south-west corner, with the block
 at R0. Each table lists its groups in the order of their first pin, and a
 bus whose bits lie more than 5 um apart is split into groups. The bits of a
 bus are not in index order, and buses interleave within their spans, so each
-bit's place must be taken from the LEF abstract.
+bit's place must be taken from the LEF abstract (views/reedmace_lr.lef).
 
 .. list-table::
    :header-rows: 1
@@ -67,246 +75,58 @@ bit's place must be taken from the LEF abstract.
      - region
    * - west
      - ``cdef_*``, ``bnd_*``
-     - the band, y 86.16 to 125.52 um
+     - the band, y 86.16 to 123.36 um
    * - east
      - ``wb_*``
      - the whole edge
    * - north
      - ``prm_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - x 172.08 to 330.316 um, east of the SRAM block
+     - x 172.08 to 330.208 um, east of the SRAM block
    * - south
      - ``scan_*``, ``test_mode``
-     - x 172.08 to 330.316 um
+     - x 172.08 to 330.208 um
 
 The regions come from flow/floorplan.tcl, which also keeps every pin 5 um
-from the corners. The bounds are those of run route-4.
-
-The tables below were written by a short script from the PINS section of
-run route-4's DEF, and the views' LEF check matched all 371 pins of that
-DEF by name, edge, layer and shape.
+from the corners. The bounds are those of run route-5 (its floorplan log).
+The views check matched every pin of the LEF abstract to route-5's DEF by
+name, edge, layer and shape (runs/views-route-5/check_lef.txt).
 
 West edge
 ~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration/pins_west.rst
 
-   * - pins
-     - dir
-     - layers
-     - y (um)
-   * - ``bnd_data[39:0]``
-     - in
-     - M4 21, M6 19
-     - 90.444 to 110.224
-   * - ``cdef_data[39:0]``
-     - in
-     - M4 25, M6 15
-     - 103.788 to 114.540
-   * - ``cdef_last``
-     - in
-     - M4
-     - 104.460
-   * - ``bnd_last``
-     - in
-     - M6
-     - 104.848
-   * - ``bnd_valid``
-     - in
-     - M4
-     - 105.708
-   * - ``bnd_ready``
-     - out
-     - M6
-     - 109.968
-   * - ``cdef_ready``
-     - out
-     - M4
-     - 112.044
-   * - ``cdef_valid``
-     - in
-     - M4
-     - 112.524
-
-Run route-4, 86 pins (50 on M4, 36 on M6). They take 24.1 um in the middle
-of the band. 26 of the ``bnd_data`` bits lie alone from 90.444 to
-103.404 um, and the other 60 pins interleave from 103.788 to 114.540 um.
+In route-5 the pin placer put the 86 pins against the north end of the
+band, the last of them 0.08 um below the north SRAM row.
 
 East edge
 ~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration/pins_east.rst
 
-   * - pins
-     - dir
-     - layers
-     - y (um)
-   * - ``wb_data[39:0]``
-     - out
-     - M4 19, M6 21
-     - 35.600 to 51.984
-   * - ``wb_eol``
-     - out
-     - M4
-     - 54.060
-   * - ``wb_mask[3:0]``
-     - out
-     - M4 4
-     - 55.116 to 56.556
-   * - ``wb_plane[1:0]``
-     - out
-     - M4 1, M6 1
-     - 56.080 to 57.228
-   * - ``wb_last``
-     - out
-     - M4
-     - 74.796
-   * - ``wb_ready``
-     - in
-     - M6
-     - 108.944
-   * - ``wb_valid``
-     - out
-     - M4
-     - 108.972
-
-Run route-4, 50 pins (27 on M4, 23 on M6). ``wb_valid`` and ``wb_ready``
-stand about 52 um north of the data and sideband pins, and ``wb_last``
-18 um north of them. The receiving logic at the top must reach all of them
-within the writeback budget.
+In route-5 ``wb_valid`` and ``wb_ready`` stand about 117 um north of the
+data and sideband pins, and ``wb_last`` about 39 um north of them. The
+receiving logic at the top must reach all of them within the writeback
+budget.
 
 North edge
 ~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration/pins_north.rst
 
-   * - pins
-     - dir
-     - layers
-     - x (um)
-   * - ``apb_prdata[31:0]``
-     - out
-     - M5 23, M7 9
-     - 172.140 to 182.124
-   * - ``apb_pwdata[31:0]``
-     - in
-     - M5 18, M7 14
-     - 172.332 to 174.608
-   * - ``apb_paddr[11:2]``
-     - in
-     - M5 6, M7 4
-     - 174.096 to 175.308
-   * - ``prm_data``, 75 bits of [120:0]
-     - in
-     - M5 41, M7 34
-     - 174.252 to 187.212
-   * - ``prm_valid``
-     - in
-     - M5
-     - 175.692
-   * - ``prm_ready``
-     - out
-     - M7
-     - 176.016
-   * - ``apb_pwrite``
-     - in
-     - M7
-     - 176.912
-   * - ``pclk``
-     - in
-     - M7
-     - 178.448
-   * - ``apb_pslverr``
-     - out
-     - M7
-     - 178.576
-   * - ``presetn``
-     - in
-     - M5
-     - 178.860
-   * - ``rst_n``
-     - in
-     - M7
-     - 178.960
-   * - ``apb_psel``
-     - in
-     - M5
-     - 179.724
-   * - ``apb_penable``
-     - in
-     - M5
-     - 179.916
-   * - ``apb_pready``
-     - out
-     - M7
-     - 180.880
-   * - ``prm_data[22]``
-     - in
-     - M7
-     - 196.496
-   * - ``prm_data``, 19 bits of [52:2]
-     - in
-     - M5 15, M7 4
-     - 204.048 to 232.812
-   * - ``clk``
-     - in
-     - M5
-     - 244.716
-   * - ``prm_data``, 26 bits of [114:38]
-     - in
-     - M5 16, M7 10
-     - 276.012 to 287.504
-   * - ``prm_data[127:121]``
-     - in
-     - M5 4, M7 3
-     - 327.372 to 329.196
-   * - ``apb_paddr[1:0]``
-     - in
-     - M5 1, M7 1
-     - 329.232 to 329.292
-
-Run route-4, 215 pins (129 on M5, 86 on M7). 159 of them (92 on M5, 67 on
-M7) lie within the 15.1 um from x 172.140 to 187.212 um, ``pclk`` among
-them. ``clk`` stands alone at x 244.716 um, 57 um east of that group, and
-the top's clock route must reach it there. ``prm_data[127:121]`` and
+In route-5, 206 of the 215 pins (119 on M5, 87 on M7) lie within the
+42.4 um from x 172.140 to 214.544 um, ``clk`` and ``pclk`` among them, and
+158 of those within the first 15.1 um. ``prm_data[127:121]`` and
 ``apb_paddr[1:0]`` are not read by the block, which is why the pin placer
 left them at the east end.
 
 South edge
 ~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration/pins_south.rst
 
-   * - pins
-     - dir
-     - layers
-     - x (um)
-   * - ``scan_out[7:0]``
-     - out
-     - M5 5, M7 3
-     - 172.140 to 172.524
-   * - ``scan_in[3:0]``
-     - in
-     - M5 2, M7 2
-     - 172.560 to 172.716
-   * - ``scan_en``
-     - in
-     - M5
-     - 178.668
-   * - ``test_mode``
-     - in
-     - M7
-     - 178.704
-   * - ``scan_in[7:4]``
-     - in
-     - M5 2, M7 2
-     - 329.104 to 329.292
-
-Run route-4, 18 pins (10 on M5, 8 on M7). ``scan_in[7:4]`` are read by the
-block, although the pin placer left them at the east end of the region.
+``scan_in[7:6]`` are read by the block, although the pin placer left them
+at the east end of the region in route-5.
 
 Clocks and port budgets
 -----------------------
@@ -324,21 +144,22 @@ take as reference the register clock pin nearest that mean
 (``at_mean_arrival``), leaving out the SRAMs and clock gates. The tree holds
 the port registers within 30 ps of the mean. A budget below is the delay
 outside the block, and the block keeps the rest of the period. The top must
-therefore balance its own port registers to the block's clock latency. At
-the clock-tree stage of run route-4, ``clk`` reached the block's registers
-in 385.5 to 409.3 ps with 23.8 ps of skew, and ``pclk`` in 99.4 to 100.7 ps
-with 1.3 ps of skew. The routed latency of route-4 comes from its hand-off
-views:
+therefore balance its own port registers to the block's clock latency. The
+latency of route-5 is as follows:
 
-* The SS Liberty model gives the clock tree path from the ``clk`` pin as
-  304.4 ps (``min_clock_tree_path``) to 459.9 ps (``max_clock_tree_path``)
-  for a rising edge at zero input slew, and the FF model 186.1 to 273.5 ps.
-  For ``pclk`` the same tables give 75.8 to 83.4 ps at SS and 49.1 to
-  55.4 ps at FF. These figures carry no derate.
-* In the port timing of ``make views-check`` (``cdef_valid`` in ``func``,
-  netlist with SPEF), the reference register of the ``clk`` budgets is
-  clocked 388.4 ps late and 332.8 ps early after the edge at the ``clk``
-  pin at SS, and 234.4 and 203.2 ps at FF, with the 5% derate.
+* At the clock-tree stage, ``clk`` reached the block's registers in 349.9
+  to 376.7 ps with 26.8 ps of skew, and ``pclk`` in 109.4 to 111.8 ps with
+  2.5 ps of skew (4_cts.log of the signoff-4 build).
+* Sign-off's slack check of run signoff-4 gave a ``clk`` latency of
+  343.5 ps at SS with 36.4 ps of skew, and the port registers within
+  19.9 ps of each other.
+* In the port timing of the views check on route-5 (``cdef_valid`` in
+  ``func``, netlist with SPEF, runs/views-route-5/), the reference register
+  of the ``clk`` budgets is clocked 364.6 ps late and 310.1 ps early after
+  the edge at the ``clk`` pin at SS, and 217.9 and 187.5 ps at FF, with the
+  5% derate.
+* The Liberty models give the clock tree of each clock pin without derate
+  (table below).
 
 The top must time the block with propagated clocks. The Liberty models hand
 the block's own tree to the top's timer through their clock tree path
@@ -423,7 +244,7 @@ tables, and the timer applies those only to a propagated clock.
 
 Maximum delay outside the block from constraints/common.sdc and the mode
 files (constraints/func.sdc, constraints/idle.sdc, constraints/shift.sdc),
-to which run route-4 was closed. The minimum is 0 ps on every port in every
+to which run route-5 was closed. The minimum is 0 ps on every port in every
 mode. Shift runs both clocks at 5 ns and keeps the absolute budgets of the
 streams, while the APB and scan budgets stay at 50% and 25% of the period.
 The raw resets have no outside budget and no hold check, and the block
@@ -438,6 +259,30 @@ clock pin. The top must drive ``clk`` and ``pclk`` from its own clock tree
 and leave the block's ``set_driving_cell`` lines out of its constraints,
 for the clock pins above all, so that its timer uses the slew that its tree
 gives at the pin. The Liberty tables are indexed by that slew.
+
+Port timing
+-----------
+
+The Liberty models give the block's timing at each port as the top's timer
+sees it, from the clock pin and with the block's own clock tree inside. A
+setup or hold figure is counted from the edge at the clock pin, so a large
+hold and a negative setup at the stream ports reflect the latency of the
+tree. The models carry no derate and no clock uncertainty, and only
+``func`` is modelled.
+
+.. include:: integration/timing_clocks.rst
+
+.. include:: integration/timing_inputs.rst
+
+.. include:: integration/timing_outputs.rst
+
+``rst_n`` and ``presetn`` are timed as setup checks to their own clocks,
+and the ready outputs and ``wb_valid`` also have an arc from ``rst_n``,
+because they fall as soon as ``rst_n`` falls. ``scan_en`` and ``test_mode``
+are held at 0 by case analysis in ``func``, so they have no arcs. The views
+check found the models' figures of ``cdef_valid`` and ``wb_valid`` within
+1.6 ps of the timer on the netlist and SPEF of route-5
+(runs/views-route-5/check_timing.txt).
 
 Resets
 ------
@@ -455,8 +300,8 @@ the block on their own clock. Both clocks must run during a reset.
    * - ``presetn``
      - 4 ``pclk`` periods
 
-Requirements of the RTL of run route-4, as given in doc/interface.rst
-(Clocks and resets).
+Requirements of the RTL of run route-5 (commit 154b362), as given in
+doc/interface.rst (Clocks and resets).
 
 ``rst_n`` alone clears the main domain. The tile in flight, the parameter
 FIFO, the committed configuration and the main-domain error bits are lost,
@@ -478,8 +323,8 @@ the first cycle is answered after up to six wait states.
 
 Both resets together return every register, flag and error bit of both
 domains to its reset value. In the four-state simulation of the routed
-netlist no control output was unknown in any sample after the resets
-(run signoff-2, ``reset-four-state``).
+netlist of route-5 no control output was unknown in any sample after the
+resets (run signoff-4, ``reset-four-state``).
 
 Driver sequences
 ----------------
@@ -552,7 +397,8 @@ Bank load, once for each entry:
        ``apb_pslverr`` until then
 
 Both sequences follow the register map of doc/interface.rst for the RTL of
-run route-4.
+run route-5. The RTL change of commit 154b362 left the register map as it
+was.
 
 The banks are SRAMs with no reset, so every entry that a pixel-classified
 unit can read must be loaded before the first tile that uses it. A bank
@@ -572,14 +418,14 @@ Latency and sideband
    * - filter latency
      - 7 cycles, window register to lane output register, in
        every mode (limit 15)
-     - RTL and routed netlist, run signoff-2 (``netlist-latency``)
+     - RTL and routed netlist, run signoff-4 (``netlist-latency``)
    * - CDEF transfer to writeback transfer
      - 10 cycles with ``wb_ready`` high
      - doc/interface.rst
    * - cycles a superblock, 4 x 2 tile
      - 1,621 mean, 1,763 at the corner superblock (budget
        1,689 mean)
-     - bench, run signoff-2
+     - bench, run signoff-4
 
 The sideband (``wb_mask[3:0]``, ``wb_plane[1:0]``, ``wb_eol``, ``wb_last``)
 travels with the samples through a delay line and is valid with
@@ -591,11 +437,12 @@ lost. No ready depends combinationally on the valid of its stream.
 Power
 -----
 
-In the DEF the supply pins are the M9 straps of ``VDD`` and ``VSS``. The
-LEF abstract adds to them the M8 shapes of each net (the SRAM straps and the
-pads of the via stacks), 6,816 shapes for ``VDD`` and 6,846 for ``VSS``. The
-core straps stop 2.12 to 2.15 um inside the north and south edges, so a top
-strap that joins one must run over the outline.
+The supply pins of the LEF abstract are the M9 straps of ``VDD`` and
+``VSS`` and their M8 shapes, which are the SRAM straps and the landing pads
+of the via stacks. The core straps stop 2.12 to 2.15 um inside the north
+and south edges, so a top strap that joins one must run over the outline.
+
+.. include:: integration/power.rst
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +456,7 @@ strap that joins one must run over the outline.
      - rails along the rows
      - 0.018
      - rows of 0.27
-     - along every row, 1,640 row pieces for ``VDD`` and 1,641 for ``VSS``
+     - along every row, 1,636 row pieces for ``VDD`` and 1,637 for ``VSS``
        on each layer
    * - M8
      - straps of each SRAM, down to its M4 pins and up to M9
@@ -620,22 +467,21 @@ strap that joins one must run over the outline.
      - core straps and supply pins
      - 1.0
      - 13.86 for each net
-     - ``VDD`` 24 at x 12.555 to 331.335, ``VSS`` 24 at x 5.625 to 324.405,
-       and 3 more ``VSS`` over the SRAM channels
+     - ``VDD`` 24, ``VSS`` 24 and 3 more ``VSS`` straps over the SRAM
+       channels, each in two pieces
 
-Widths and pitches from flow/settings.tcl, counts and places from run
-route-4's DEF. The three extra ``VSS`` straps stand at x 64.516, 107.156
-and 147.556 um, over the pin channels of the second, third and fourth SRAM
-pairs from the west, and each is broken across the band (y 2.12 to
-86.44 or 86.98 um, and 124.70 or 125.24 to 209.56 um). flow/floorplan.tcl
-asks for no such straps. The power grid generator added them, because no
+Widths and pitches from flow/settings.tcl, counts from run route-5's DEF.
+The three extra ``VSS`` straps stand over the pin channels of the second,
+third and fourth SRAM pairs from the west (x 64.516, 107.156 and
+147.556 um), and each is broken across the band. flow/floorplan.tcl asks
+for no such straps. The power grid generator added them, because no
 ``VSS`` core strap lands on the rows of those channels. The core strap at
 x 61.065 um only touches the west end of the rows in the channel at
-x 61.5 to 68.6 um, and the floorplan log of run route-4 shows its vias there
+x 61.56 to 68.58 um, and the floorplan log of route-5 shows its vias there
 removed and those rails cut off from ``VSS`` before the grid was built
-again. Each extra strap reaches the rails of its channel through its own
-stacks. The M9 straps reach the rails through stacks of at most two cuts
-across at a 0.114 um cut pitch.
+again, as in route-4. Each extra strap reaches the rails of its channel through its
+own stacks. The M9 straps reach the rails through stacks of at most two
+cuts across at a 0.114 um cut pitch.
 
 .. list-table::
    :header-rows: 1
@@ -646,14 +492,14 @@ across at a 0.114 um cut pitch.
      - left for the levels above
    * - ``VDD``
      - 3% (21 mV at 0.70 V)
-     - 1.22% (8.57 mV), estimate
-     - 1.78% (12.43 mV)
+     - 1.21% (8.50 mV), estimate
+     - 1.79% (12.50 mV)
    * - ``VSS``
      - 3% (21 mV at 0.70 V)
-     - 1.35% (9.45 mV), estimate
-     - 1.65% (11.55 mV)
+     - 1.18% (8.29 mV), estimate
+     - 1.82% (12.71 mV)
 
-Static drop from the M9 straps down at the workload's power, run signoff-2.
+Static drop from the M9 straps down at the workload's power, run signoff-4.
 The last column is the limit less the block's figure. The top's grid down
 to the block's M9 pins must stay within it.
 
@@ -664,12 +510,11 @@ to the block's M9 pins must stay within it.
      - value
      - run
    * - power at TT, workload
-     - 94.09 mW, with the SRAMs at 1.5 mW each (estimate)
-     - signoff-2
+     - 93.87 mW, with the SRAMs at 1.5 mW each (estimate)
+     - signoff-4
    * - idle against full load, standard cells with the clock tree
-     - 1.460 mW against 77.277 mW (1.89%), TT,
-       extracted wires
-     - signoff-2, ``idle-power``
+     - 1.465 mW against 76.775 mW (1.91%), TT, extracted wires
+     - signoff-4, ``idle-power``
 
 Layers and halo
 ---------------
@@ -696,11 +541,11 @@ check only requires every wire and pin to lie inside the die.
 
 **Recommendation.** Keep the top's cells 5 um from the outline on every
 side, with the top's rows cut and tapped at the halo as the block does at
-its SRAMs. The 159 north pins in 15.1 um (run route-4) need about 4.4 um
-beyond the edge to turn and spread sideways (92 M5 wires at the M4 pitch of
-0.048 um, 67 M7 wires at the M6 pitch of 0.064 um), and 5 um matches the
-pin placer's corner keep-out. The top's global route around that group
-shows whether this is enough.
+its SRAMs. The densest north pins of route-5, 158 in the 15.1 um from
+x 172.140 um, need about 4.5 um beyond the edge to turn and spread sideways
+(88 M5 wires at the M4 pitch of 0.048 um, 70 M7 wires at the M6 pitch of
+0.064 um), and 5 um matches the pin placer's corner keep-out. The top's
+global route around that group shows whether this is enough.
 
 Test
 ----
@@ -716,20 +561,22 @@ Test
    * - 0 to 6
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 4,155 to 4,168
-     - chains 1, 2, 4, 5 and 6
+     - 4,140 to 4,146
+     - chains 0, 1, 3 and 4
    * - 7
      - ``pclk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 308
+     - 304
      - no
 
-Run route-4, traced through the routed netlist from each ``scan_in`` to its
-``scan_out``. All 29,439 scan flops are on a chain. An inverting chain
-delivers at ``scan_out`` the complement of what entered at ``scan_in``,
-counting the flops' ``QN`` outputs and the inverters between them. Run
-signoff-2 (``scan-shift``) shifted all eight chains through 8,336 cycles
-at 5 ns with no bit lost.
+Run route-5, traced through the routed netlist from each ``scan_in`` to its
+``scan_out`` by the project's scripts of run signoff-4 (``scan-shift``).
+All 29,316 scan flops are on a chain. An inverting chain delivers at
+``scan_out`` the complement of what entered at ``scan_in``, counting the
+flops' ``QN`` outputs and the inverters between them. The same run shifted
+all eight chains through 8,292 cycles at 5 ns with no bit lost. The chains
+are stitched by location, so their lengths and inverting chains change with
+every layout.
 
 Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 5 ns. ``test_mode`` bypasses the reset synchronizers and opens the test
@@ -753,8 +600,9 @@ The SRAM has a typical view alone, and these figures rest on it:
   typical SRAM numbers with a derate of 0.90 early and 1.10 late on cell
   delay and 1.10 on checks (constraints/common.sdc), and so does the
   Liberty of the block at SS and FF;
-* the worst setup path at SS of run route-4 is a stripe-store SRAM read
-  into a margin register of the window unit, so its WNS is an estimate;
+* the worst setup paths at FF and TT of run route-5 are stripe-store SRAM
+  reads into a luma row register of the window unit, so their WNS is an
+  estimate;
 * the SRAMs' power is taken as 1.5 mW each, so the block's power and the
   static drop are estimates.
 
@@ -766,29 +614,31 @@ The SRAM has a typical view alone, and these figures rest on it:
      - FF
      - TT
    * - setup WNS, func and idle (ps)
-     - +3.1, estimate
-     - +146.0
-     - +98.6
+     - +6.0
+     - +135.7, estimate
+     - +95.8, estimate
    * - hold WNS, func and idle (ps)
-     - +1.8
-     - +8.6
-     - +8.4
+     - +15.8
+     - +7.9
+     - +12.6
    * - setup WNS, shift at 5 ns (ps)
-     - +1,582.7
-     - +2,052.0
-     - +1,886.4
+     - +1,607.6
+     - +2,057.1
+     - +1,897.3
 
-Run route-4, sign-off's slack check on extracted parasitics. Hold in shift
-equals hold in func. At FF and TT the worst setup path runs from
-``cdef_valid`` into the step queue of the window unit. The worst hold at SS
-and TT is the port path from ``prm_data[85]`` into the parameter input
-register. The minimum outside delay of 0 ps applies to every port, and
-``prm_data`` has the least hold to spare against it.
+Run signoff-4, sign-off's slack check on extracted parasitics of route-5.
+Hold in shift equals hold in func. At SS the worst setup path is the
+stream-port path from ``cdef_valid`` into the issue queue of the window
+unit, with no SRAM on it. The worst hold paths at every corner run between
+registers inside the block.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of run route-4 into build/views:
+``make views`` builds the hand-off views of the routed layout into
+build/views. The LEF abstract, the Liberty models and the SDC of route-5
+are also committed in views/, and the generated tables of this note are
+made from them.
 
 .. list-table::
    :header-rows: 1
@@ -800,40 +650,41 @@ Hand-off views
      - note
    * - GDS
      - ``reedmace_lr.gds``
-     - 275.8 MB
+     - 266.6 MB
      -
      - the merged layout, copied unchanged, with the SRAMs as cells of
        their outline and no layout
    * - netlist
      - ``reedmace_lr.v``
-     - 60.1 MB
+     - 59.5 MB
      -
      - the router's final netlist, with the filler and tap cells
    * - LEF abstract
-     - ``reedmace_lr.lef``
+     - ``reedmace_lr.lef``, committed
      - 0.9 MB
      -
      - 369 signal pins, obstructions on M1 to M7 over the whole outline,
        supply pins on M8 and M9
    * - SPEF
      - ``reedmace_lr.SS.spef``, ``reedmace_lr.FF.spef``
-     - 220.0 MB each
+     - 207.5 MB each
      - SS and FF
      - for flat timing of the instances, both with the same wires
    * - Liberty
-     - ``reedmace_lr.SS.lib``, ``reedmace_lr.FF.lib``
+     - ``reedmace_lr.SS.lib``, ``reedmace_lr.FF.lib``, committed
      - 1.0 MB each
      - SS and FF, ``func``
      - SRAM paths from the typical view with their 10% derate, and no
        other derate or clock uncertainty
    * - SDC
      - ``reedmace_lr.func.sdc``, ``reedmace_lr.idle.sdc``,
-       ``reedmace_lr.shift.sdc``
+       ``reedmace_lr.shift.sdc``, committed
      - 0.2 MB each
      - ``func``, ``idle``, ``shift``
      - the block's own constraints, written flat
 
-Run route-4. Sizes as listed in the views' header excerpt.
+Run route-5. Sizes as listed in the views' header excerpt
+(runs/views-route-5/views.txt).
 
 ``make views`` copies the GDS and the netlist from the run, extracts the
 SPEF of each corner in a session with only that corner loaded, and writes
@@ -853,14 +704,22 @@ view back:
   slacks and every port's slack of its source within 0.01 ps;
 * the models' setup, hold and clock-to-output figures of ``cdef_valid`` and
   ``wb_valid`` agree with the timer on the netlist, SPEF and ``func`` SDC
-  within 5 ps.
+  within 5 ps;
+* the tables of this note, generated again from the views just built, equal
+  the committed ones in doc/integration/ (``views-check-note``). Numbers in
+  the port timing tables may differ by 1% or 0.5 ps, since the Liberty
+  figures vary by that much between builds, and everything else must match
+  exactly.
 
-On route-4 all five checks passed (run views-2). The eight port figures of
-the models agree with the timer within 2.1 ps. The models are written with
-every gate input timed by itself, as the cell tables give it. Before that
-change, the SS model gave the hold of ``cdef_valid`` 14.1 ps above the
-timer's figure, because the layout tool had timed a gate with two inputs on
-one net as a single joint switch (runs/views-2.rst).
+The first five passed on the development build of route-5
+(runs/views-route-5/). The models are written with every gate input timed
+by itself, as the cell tables give it (runs/views-2.rst).
+
+``make integration-tables`` writes the note's tables from views/, and each
+generated file says so in its first lines. After new views are committed,
+the tables are generated again and committed with them. ``make
+views-check-note-only`` runs the same comparison on whatever build/views
+holds, without rebuilding any view, and fails if a view is missing.
 
 The top must note the following when it uses the views:
 
@@ -878,20 +737,20 @@ The top must note the following when it uses the views:
 * The SS and FF SPEF hold the same wires, because the kit has one set of
   extraction rules, for one process corner. Only the cell libraries differ
   between the corners.
-* The netlist view includes the 735,116 filler and 9,373 tap and end-cap
+* The netlist view includes the 719,725 filler and 9,305 tap and end-cap
   cells, which have no signal pins. The top's tools must find those
   masters in the standard-cell libraries.
 
 Shift is timed from the shift SDC on the netlist and SPEF, not from the
 Liberty, which covers ``func`` alone. ``idle`` times the root gate as open,
-so its paths are those of ``func``. The pin tables above come from the DEF
-of run route-4 and agree with its LEF abstract.
+so its paths are those of ``func``.
 
 Checks left to integration
 --------------------------
 
-* pin places and the routed clock latency against the views of the run
-  that is integrated, if it is not route-4;
+* the routed clock latency and the pin places against the views of the
+  layout that is integrated, if they are not the committed views of
+  route-5;
 * drivers and loads at the pins against ``BUFx2_ASAP7_75t_R`` and 5 fF,
   with the block's ``set_driving_cell`` lines left out of the top's
   constraints;
@@ -901,8 +760,8 @@ Checks left to integration
   obstruct;
 * the top's drop down to the M9 pins, within the share left above;
 * capture and ``scan_en`` timing in the SoC's test constraints;
-* DRC over each instance, because run signoff-2 ran the deck on 150 of 748
-  windows and left 19 rules that stock blocks also break unjudged (76,299
+* DRC over each instance, because run signoff-4 ran the deck on 143 of 714
+  windows and left 17 rules that stock blocks also break unjudged (77,096
   markers);
 * LVS and DRC of the SRAMs, which are black boxes here;
 * the SRAM figures above, once a view at SS and FF exists.
