@@ -518,7 +518,9 @@ def body(path):
     return [(number + 1, lines[number]) for number in range(position, len(lines))]
 
 
-NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+# Timing figures are written with a decimal point. Integers (bit indices,
+# port counts) are compared exactly.
+NUMBER = re.compile(r"-?\d+\.\d+")
 
 
 def same_line(committed, built, tolerant):
