@@ -718,7 +718,7 @@ by itself, as the cell tables give it (runs/views-2.rst).
 ``make integration-tables`` writes the note's tables from views/, and each
 generated file says so in its first lines. After new views are committed,
 the tables are generated again and committed with them. ``make
-views-check-note-only`` runs the same comparison on whatever build/views
+views-recheck-note`` runs the same comparison on whatever build/views
 holds, without rebuilding any view, and fails if a view is missing.
 
 The top must note the following when it uses the views:
