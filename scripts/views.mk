@@ -63,7 +63,7 @@ views: $(VIEWS_FILES) $(VIEWS_EXCERPTS)/views.txt
 # COMMITTED VIEWS
 # The small views are committed in views/, and sign-off holds them equal to
 # the ones just built. views-update copies a new build in after a layout
-# change.
+# change and writes the integration note's tables from it.
 COMMITTED_VIEWS := views
 COMMITTED_VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP).$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(TOP).$(mode).sdc)
@@ -71,6 +71,7 @@ COMMITTED_VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP).$(co
 views-update: views
 	mkdir -p $(COMMITTED_VIEWS)
 	for file in $(COMMITTED_VIEW_FILES); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS)/$$file || exit 1; done
+	$(MAKE) --no-print-directory integration-tables
 
 views-check: views-check-gds views-check-lef views-check-ports views-check-sdc views-check-timing views-check-note
 
