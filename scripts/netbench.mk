@@ -107,9 +107,11 @@ $(NETBENCH_NET)/idle.log: $(NETBENCH_NET)/Vnetbench $(NETBENCH_RTL)/idle.log
 	mv $@.run $@
 
 # LATENCY
+NETBENCH_LATENCY_CHECK = python3 scripts/netbench_check.py latency --run $(NETBENCH_FULL_RUN) \
+  --rtl $(NETBENCH_RTL)/full.log --netlist $(NETBENCH_NET)/full.log
+
 netlist-latency: $(NETBENCH_RTL)/full.log $(NETBENCH_NET)/full.log
-	python3 scripts/netbench_check.py latency --run $(NETBENCH_FULL_RUN) \
-	  --rtl $(NETBENCH_RTL)/full.log --netlist $(NETBENCH_NET)/full.log
+	$(NETBENCH_LATENCY_CHECK)
 
 # ACTIVITY
 .SECONDARY: $(NETBENCH_NET)/full.saif $(NETBENCH_NET)/idle.saif
@@ -131,7 +133,21 @@ $(NETBENCH_POWER)/power_%.json: $(NETBENCH_NET)/%.saif $(DEF) constraints/func.s
 	  > $(NETBENCH_POWER)/power_$*.log 2>&1 || (rm -f $@; tail -n 5 $(NETBENCH_POWER)/power_$*.log; exit 1)
 
 # The two power runs take about 4 minutes each and may go side by side (-j 2).
+NETBENCH_POWER_CHECK = python3 scripts/netbench_check.py power --limit-pct $(NETBENCH_LIMIT_PCT) \
+  --corner $(NETBENCH_CORNER) --folder $(NETBENCH_NET) --power-folder $(NETBENCH_POWER) \
+  --full-rtl $(NETBENCH_RTL)/full.log --idle-rtl $(NETBENCH_RTL)/idle.log
+
 idle-power: $(NETBENCH_POWER)/power_full.json $(NETBENCH_POWER)/power_idle.json
-	python3 scripts/netbench_check.py power --limit-pct $(NETBENCH_LIMIT_PCT) --corner $(NETBENCH_CORNER) \
-	  --folder $(NETBENCH_NET) --power-folder $(NETBENCH_POWER) \
-	  --full-rtl $(NETBENCH_RTL)/full.log --idle-rtl $(NETBENCH_RTL)/idle.log
+	$(NETBENCH_POWER_CHECK)
+
+# CHECKS ALONE
+# The comparison steps on the logs and reports already built. They have no
+# prerequisites, because in a copied build the netlist and the flow's files
+# may be missing or look newer, and the normal targets would rebuild them.
+.PHONY: netlist-latency-check idle-power-check
+
+netlist-latency-check:
+	$(NETBENCH_LATENCY_CHECK)
+
+idle-power-check:
+	$(NETBENCH_POWER_CHECK)
