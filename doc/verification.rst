@@ -468,9 +468,94 @@ own models.
        tree. Idle must stay at most 15% of full load.
      - pass, 1.589 mW against 78.408 mW (2.03%)
 
-Each was seen to fail on a bad input: a broken or swapped chain link, a
-register whose reset path is cut, a changed latency figure, and the
-full-load activity given as the idle one.
+Each of these, and each of the project's layout and view checks, has a
+planted bad input that sign-off's release run applies (next section).
+
+Faults in the project's checks
+------------------------------
+
+Every check the project writes is run once on a bad input by sign-off
+itself. The faults are listed as ``[[fault]]`` in signoff/reedmace_lr.toml,
+and ``signoff run ... --release`` plants each in a copy of the project and
+its routed build, runs the command on a clean copy (it must pass) and on
+the faulted one (it must fail and print the given text). All need the
+routed build, so they run only under ``--release``. The damage scripts and
+patches are in tests/faults/. They name route-5's instances and stop with an
+error if a name is gone, so a new layout may need them renamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - bad input
+   * - ``stage-fill``
+     - ``stage7_multicycle``
+     - a two-cycle setup path on stage 7's sample registers in
+       constraints/func.sdc, so stage 7 uses 275 ps of the period
+   * - ``register-fanout``
+     - ``copy_loads_merged``
+     - the loads of a layout copy of ``s4_coeff[88]`` moved onto its
+       source register's net in the DEF (35 sinks)
+   * - ``slvt-share``
+     - ``filter_slvt``
+     - every RVT and LVT cell of ``u_filter`` swapped to SLVT in the DEF
+       (42.8%)
+   * - ``utilization``
+     - ``core_rows_cut``
+     - the top 60 row levels removed from the DEF (73.2%)
+   * - ``check-floorplan``
+     - ``sram_moved``
+     - a bank SRAM of lane 3 moved 10.8 um east, out of its column, in the
+       placed DEF
+   * - ``check-flow``
+     - ``router_short``
+     - one short between two nets added to the router's final violation
+       report
+   * - ``scan-shift``
+     - ``scan_enable_low``
+     - one chained flop's scan enable tied low in the netlist. The chain
+       tracer still passes and the shift simulation fails chain 3.
+   * - ``reset-four-state``
+     - ``reset_pin_open``
+     - the main-reset input of the gate before ``wb_last``'s register left
+       open in the netlist, so ``wb_last`` stays unknown
+   * - ``netlist-latency``
+     - ``latency_figure``
+     - the netlist run's ``FIGURE latency`` changed from 7 to 8 in its log.
+       This exercises the comparison step alone, not the netlist build or
+       run.
+   * - ``idle-power``
+     - ``idle_from_full``
+     - the full-load activity given as the idle one, and the idle power run
+       again (100% of full load)
+   * - ``views-check-gds``
+     - ``views_gds_pin_outside``
+     - ``cdef_valid``'s pin shapes in the merged GDS stretched 1 um past
+       the die
+   * - ``views-check-lef``
+     - ``views_lef_pin_moved``
+     - ``bnd_valid`` moved one M4 track along the edge in the LEF abstract
+   * - ``views-check-ports``
+     - ``views_liberty_arcs_dropped``
+     - the setup and hold groups of ``prm_valid`` removed from the SS model
+   * - ``views-check-sdc``
+     - ``views_sdc_sram_derate_lost``
+     - the SRAM derates removed from the written func SDC
+   * - ``views-check-timing``
+     - ``views_liberty_delay_short``
+     - ``wb_valid``'s late clock-to-output made 10 ps short in the SS model
+   * - ``views-check-note``
+     - ``integration_route4``
+     - route-4's pin tables in doc/integration/ beside route-5's views
+
+The view and note faults run the comparison on the files present (``make
+views-recheck-*``), and the netlist latency and idle power faults the
+comparison step alone (``make netlist-latency-check``, ``make
+idle-power-check``), because in a copy of the build make would otherwise
+rebuild the netlist bench or the views. A fault's command that fails
+through make exits with status 2, which sign-off counts as a failure like
+any other.
 
 What is not checked
 -------------------

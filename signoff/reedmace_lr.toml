@@ -132,3 +132,143 @@ built = "build/views/reedmace_lr.*.lib"
 [[rebuilt]]
 committed = "views/reedmace_lr.*.sdc"
 built = "build/views/reedmace_lr.*.sdc"
+
+# FAULTS
+# One planted bad input for each of the project's own checks, all on the
+# routed build, so they run under --release. Each damages a built file in
+# the copy or patches a committed input, and the check must fail on it for
+# the reason it exists.
+
+# LAYOUT CHECKS, FLOORPLAN CHECK AND FLOW GATE
+[[fault]]
+name = "stage7_multicycle"
+patch = "tests/faults/stage7_multicycle.patch"
+command = "make stage-fill"
+says = "FAIL stage fill: stage 7 under 476 ps"
+release = true
+
+[[fault]]
+name = "copy_loads_merged"
+build = "python3 tests/faults/merge_copy_loads.py build/flow/run/6_final.def"
+command = "make register-fanout"
+says = "FAIL register fanout: register outputs over 32 sinks"
+release = true
+
+[[fault]]
+name = "filter_slvt"
+build = "python3 tests/faults/slvt_filter.py build/flow/run/6_final.def"
+command = "make slvt-share"
+says = "of the standard cells are SLVT, over 32%"
+release = true
+
+[[fault]]
+name = "core_rows_cut"
+build = "python3 tests/faults/cut_core_rows.py build/flow/run/6_final.def"
+command = "make utilization"
+says = "FAIL utilization: cells and macros take"
+release = true
+
+[[fault]]
+name = "sram_moved"
+build = "python3 tests/faults/move_sram.py build/flow/run/3_2_place.def"
+command = "CHECK_DEF=build/flow/run/2_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl && CHECK_DEF=build/flow/run/3_2_place.def openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "MISS  9 SRAM columns"
+release = true
+needs = ["build/flow/run/2_floorplan.def", "build/flow/run/3_2_place.def"]
+
+[[fault]]
+name = "router_short"
+build = "python3 tests/faults/router_short.py build/flow/run/6_final.drc.rpt"
+command = "make check-flow"
+says = "1 of 7 items fail: router DRC violations"
+release = true
+
+# NETLIST SIMULATION
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/faults/scan_enable_low.py build/flow/run/6_final.v"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL: 1 of 8 chains"
+release = true
+needs = ["build/flow/run/6_final.v"]
+
+[[fault]]
+name = "reset_pin_open"
+build = "python3 tests/faults/reset_pin_open.py build/flow/run/6_final.v"
+command = "make reset-four-state"
+says = "RESET FOUR-STATE FAIL: 1 outputs unknown"
+release = true
+needs = ["build/flow/run/6_final.v"]
+
+# GATE-LEVEL BENCH
+[[fault]]
+name = "latency_figure"
+build = "python3 tests/faults/latency_figure.py build/netbench/net_6_final/full.log"
+command = "make netlist-latency-check"
+says = "the netlist latency differs from the RTL latency"
+release = true
+
+[[fault]]
+name = "idle_from_full"
+build = "bash tests/faults/idle_from_full.sh"
+command = "make idle-power-check"
+says = "of full load is over 15%"
+release = true
+needs = ["build/netbench/net_6_final/full.saif", "build/flow/run/6_final.def"]
+
+# VIEW CHECKS
+# Each fault damages one built view and runs its read-back comparison again
+# on the files present (make views-recheck-*), which rebuilds nothing.
+
+# A pin shape of the merged GDS reaches past the die
+[[fault]]
+name = "views_gds_pin_outside"
+build = "$PYTHON_EXE tests/faults/views_gds_pin.py build/views/reedmace_lr.gds"
+command = "make views-recheck-gds"
+says = "reaches beyond the die"
+release = true
+needs = ["build/views/reedmace_lr.gds"]
+
+# The abstract puts bnd_valid one track off the routed pin
+[[fault]]
+name = "views_lef_pin_moved"
+build = "python3 tests/faults/views_lef_pin.py build/views/reedmace_lr.lef"
+command = "make views-recheck-lef"
+says = "bnd_valid: shape"
+release = true
+
+# The SS model lost the setup and hold checks of prm_valid
+[[fault]]
+name = "views_liberty_arcs_dropped"
+build = "python3 tests/faults/views_liberty_arcs.py build/views/reedmace_lr.SS.lib"
+command = "make views-recheck-ports"
+says = "prm_valid has no timing arc or check"
+release = true
+needs = ["build/views/reedmace_lr.v", "build/views/reedmace_lr.SS.lib", "build/views/reedmace_lr.FF.lib"]
+
+# The written func SDC lost the SRAM's derates, which only the figures cover
+[[fault]]
+name = "views_sdc_sram_derate_lost"
+build = "python3 tests/faults/views_sdc_derate.py build/views/reedmace_lr.func.sdc"
+command = "make views-recheck-sdc"
+says = "func: fast max worst"
+release = true
+needs = ["build/flow/run/6_final.odb", "build/views/reedmace_lr.SS.spef", "build/views/reedmace_lr.FF.spef"]
+
+# The SS model gives wb_valid's late clock-to-output 10 ps short
+[[fault]]
+name = "views_liberty_delay_short"
+build = "python3 tests/faults/views_liberty_delay.py build/views/reedmace_lr.SS.lib"
+command = "make views-recheck-timing"
+says = "SS: wb_valid clock-to-output max from clk (rise): Liberty"
+release = true
+needs = ["build/views/reedmace_lr.SS.lib", "build/views/reedmace_lr.FF.lib"]
+
+# INTEGRATION NOTE
+[[fault]]
+name = "integration_route4"
+patch = "tests/faults/integration_route4.patch"
+command = "make views-recheck-note"
+says = "the committed integration tables differ from the views"
+release = true
+needs = ["build/views/reedmace_lr.lef", "build/views/reedmace_lr.SS.lib", "build/views/reedmace_lr.FF.lib", "build/views/reedmace_lr.func.sdc"]
