@@ -12,8 +12,10 @@ and an instance filters up to 5.3 Gsample/s (doc/plan.rst).
 This note covers release 1.1 (route-5, signed off by run signoff-4). The
 layout is that of run route-5 (runs/route-5.rst), built from the RTL of
 commit 154b362, and run signoff-4 (runs/signoff-4.rst) is the whole
-sign-off run on it, which ended in SIGNOFF PASS. The release bars
-(``signoff run ... --release``) have not been run on route-5. Release 1.0
+sign-off run on it, which ended in SIGNOFF PASS. The release run
+release-1.1 (runs/release-1.1.rst) rebuilt the same layout from commit
+36b6058 and passed the release bars, with every figure equal to run
+signoff-4's. Release 1.0
 was the layout of run route-4 (runs/release-1.0.rst). Against route-4,
 359 of the 371 pins of the LEF abstract have moved, the die is 2.16 um
 lower and the port timing differs.

@@ -229,7 +229,7 @@ DRC the router's markers at the end. Area is the die.
      - +10.1 (flow, FF); +7.9 (sign-off's)
      - 0
      - 0
-     - 334.476 x 211.680
+     - 334.368 x 209.520
      - route-5.rst
    * - signoff-4, whole sign-off run on route-5
      - 154b362
@@ -242,3 +242,14 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.368 x 209.520
      - signoff-4.rst
+   * - release-1.1, whole sign-off run under the release bars on route-5
+     - 36b6058
+     - whole sign-off run, ``--release``
+     - +6.0
+     - 0
+     - 
+     - +7.9 (at FF; +15.8 at SS)
+     - 
+     - 0
+     - 334.368 x 209.520
+     - release-1.1.rst
