@@ -17,6 +17,7 @@
     "rtl/lr_lane.sv",
     "rtl/lr_output.sv",
     "rtl/lr_param.sv",
+    "rtl/lr_port_slice.sv",
     "rtl/lr_window.sv",
     "rtl/lr_window_bound.sv",
     "rtl/lr_window_copy.sv",

@@ -28,16 +28,18 @@ module lr_apb_main (
   input  logic         err_prm_plane,
   input  logic         err_prm_mode,
   input  logic         sb_done,
+  input  logic         cdef_open,        // the CDEF port's ready register
   output logic [11:0]  cfg_width,
   output logic [12:0]  cfg_height,
   output logic [1:0]   cfg_qset,
   output logic         cfg_ok,
   output logic         start_ok,
+  output logic         start_next,
   output logic [3:0]   bank_we,
   output logic [7:0]   bank_addr,
   output logic [116:0] bank_wdata,
   output logic         root_enable,
-  output logic         port_enable
+  output logic         port_open         // the stream ports may be ready from the next edge
 );
 
   // SYNCHRONIZERS
@@ -88,13 +90,15 @@ module lr_apb_main (
   logic [1:0] start_quiet;
   logic       settled;
 
+  assign start_next = rst_n & run_seen & !commit_seen & !bank_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_ok <= 1'b0;
       start_quiet <= 2'b00;
       tile_busy_held <= 1'b0;
     end else begin
-      start_ok <= run_seen & !commit_seen & !bank_seen;
+      start_ok <= start_next;
       start_quiet <= {start_quiet[0] & !start_ok, !start_ok};
       tile_busy_held <= tile_busy;
     end
@@ -229,17 +233,20 @@ module lr_apb_main (
     end
   end
 
-  // CLOCK AND PORT ENABLES
+  // CLOCK ENABLE AND OPEN PORTS
   // The root gate opens in reset so that the synchronous reset reaches the
-  // datapath.
+  // datapath. It stays open for a cycle after the CDEF port was ready, so
+  // that a tile's first transfer, held in the port slice, reaches the window
+  // unit even when RUN falls meanwhile. The port ready registers on the
+  // gated clock take port_open, so none is high while the gate is closed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_enable <= 1'b1;
-      port_enable <= 1'b0;
     end else begin
-      root_enable <= run_seen | tile_busy | commit_seen | bank_seen;
-      port_enable <= cfg_ok & (run_seen | tile_busy);
+      root_enable <= run_seen | tile_busy | commit_seen | bank_seen | cdef_open;
     end
   end
+
+  assign port_open = rst_n & cfg_ok & (run_seen | tile_busy);
 
 endmodule

@@ -22,16 +22,18 @@ module lr_apb_regs (
   input  logic         err_prm_plane,
   input  logic         err_prm_mode,
   input  logic         sb_done,
+  input  logic         cdef_open,
   output logic [11:0]  cfg_width,
   output logic [12:0]  cfg_height,
   output logic [1:0]   cfg_qset,
   output logic         cfg_ok,
   output logic         start_ok,
+  output logic         start_next,
   output logic [3:0]   bank_we,
   output logic [7:0]   bank_addr,
   output logic [116:0] bank_wdata,
   output logic         root_enable,
-  output logic         port_enable
+  output logic         port_open
 );
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -102,16 +104,18 @@ module lr_apb_regs (
     .err_prm_plane  (err_prm_plane),
     .err_prm_mode   (err_prm_mode),
     .sb_done        (sb_done),
+    .cdef_open      (cdef_open),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .cfg_qset       (cfg_qset),
     .cfg_ok         (cfg_ok),
     .start_ok       (start_ok),
+    .start_next     (start_next),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),
     .bank_wdata     (bank_wdata),
     .root_enable    (root_enable),
-    .port_enable    (port_enable)
+    .port_open      (port_open)
   );
 
   // SYNCHRONIZERS

@@ -1,4 +1,4 @@
-// Output FIFO and writeback register, with the credit return to the window unit.
+// Output FIFO and writeback slice, with the credit return to the window unit.
 module lr_output #(
   parameter int LANES = 4
 ) (
@@ -25,10 +25,10 @@ module lr_output #(
   output logic                sb_done
 );
 
-  // The writeback register is one of the DEPTH entries that the window unit
-  // holds credits for.
-  localparam int DEPTH = 16;
-  localparam int SLOTS = DEPTH - 1;
+  // The window unit holds 16 credits. The FIFO has 15 slots, and the
+  // writeback slice holds a word whenever the FIFO holds more than one, so
+  // the FIFO never has to take a sixteenth.
+  localparam int SLOTS = 15;
   localparam int ENTRY_BITS = 11 * LANES + 4;
 
   logic [ENTRY_BITS-1:0] out_entry;
@@ -37,9 +37,9 @@ module lr_output #(
 
   // TRANSFER CONTROL
   // Every output word is written into the buffer. When the buffer is empty
-  // the writeback register takes the word straight from the lanes as well,
-  // and the read slot steps past it. Both outcomes of the fill are formed
-  // first, so that wb_ready from the port only selects between them.
+  // the writeback slice takes the word straight from the lanes as well, and
+  // the read slot steps past it. The slice's ready is a register, so wb_ready
+  // from the port reaches the slice alone.
   logic             wb_load;
   logic             buffer_empty;
   logic [3:0]       fill;
@@ -50,7 +50,6 @@ module lr_output #(
   logic [SLOTS-1:0] write_slot;    // one-hot
   logic [SLOTS-1:0] read_slot;     // one-hot
 
-  assign wb_load = !wb_valid | wb_ready;
   assign fill_hold = fill + 4'(out_valid);
   assign fill_load = buffer_empty ? 4'd0 : fill + 4'(out_valid) - 4'd1;
   assign empty_hold = buffer_empty & !out_valid;
@@ -105,30 +104,23 @@ module lr_output #(
     end
   end
 
-  // WRITEBACK REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wb_valid <= 1'b0;
-    end else if (wb_load) begin
-      wb_valid <= !buffer_empty | out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wb_load) begin
-      {wb_plane, wb_mask, wb_data} <= buffer_empty ? out_entry[ENTRY_BITS-3:0] : head_entry[ENTRY_BITS-3:0];
-    end
-  end
-
+  // WRITEBACK SLICE
   // The framing bits are reset and load only with a word, so that they are
   // never unknown after reset while the pipeline behind them still is.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      {wb_last, wb_eol} <= 2'b00;
-    end else if (wb_load & (!buffer_empty | out_valid)) begin
-      {wb_last, wb_eol} <= buffer_empty ? out_entry[ENTRY_BITS-1 -: 2] : head_entry[ENTRY_BITS-1 -: 2];
-    end
-  end
+  lr_port_slice #(
+    .WIDTH     (ENTRY_BITS),
+    .FLAG_BITS (2)
+  ) u_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (!buffer_empty | out_valid),
+    .in_ready  (wb_load),
+    .in_data   (buffer_empty ? out_entry : head_entry),
+    .admit     (3'b111),
+    .out_valid (wb_valid),
+    .out_ready (wb_ready),
+    .out_data  ({wb_last, wb_eol, wb_plane, wb_mask, wb_data})
+  );
 
   // RETURN PULSES
   always_ff @(posedge clk) begin

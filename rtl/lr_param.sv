@@ -3,6 +3,7 @@ module lr_param (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_en,
+  input  logic         port_open,        // the port may be ready from the next edge
   // PORT
   input  logic         prm_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -104,7 +105,7 @@ module lr_param (
       end
       fill <= fill_next;
       // Room for one more word even if nothing is popped
-      prm_ready <= accept ? (fill_next <= 3'd4) : (fill_next <= 3'd5);
+      prm_ready <= port_open & (accept ? (fill_next <= 3'd4) : (fill_next <= 3'd5));
     end
   end
 

@@ -10,16 +10,19 @@ module lr_window #(
   output logic         cdef_ready,
   input  logic [39:0]  cdef_data,
   input  logic         cdef_last,
+  output logic [2:0]   cdef_admit,       // to the port slice
   // BOUNDARY STREAM
   input  logic         bnd_valid,
   output logic         bnd_ready,
   input  logic [39:0]  bnd_data,
   input  logic         bnd_last,
+  output logic [2:0]   bnd_admit,
   // CONFIGURATION
   input  logic [11:0]  cfg_width,
   input  logic [12:0]  cfg_height,
   input  logic         cfg_ok,
   input  logic         start_ok,
+  input  logic         start_next,       // start_ok from the next edge
   // UNIT PARAMETERS
   input  logic         par_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -143,6 +146,7 @@ module lr_window #(
   logic [13:0]  after;
   logic         here_valid;
   logic         after_valid;
+  logic         beyond_valid;
   logic         here_free;
   logic         after_free;
   logic         here_free_ok;
@@ -176,6 +180,7 @@ module lr_window #(
     .after         (after),
     .here_valid    (here_valid),
     .after_valid   (after_valid),
+    .beyond_valid  (beyond_valid),
     .here_free     (here_free),
     .after_free    (after_free),
     .here_free_ok  (here_free_ok),
@@ -194,6 +199,19 @@ module lr_window #(
     .line_grant    (input_line_grant),
     .line_idle     (line_idle)
   );
+
+  // CDEF PORT ADMISSION
+  // The port slice holds up to two transfers that the issue stage has not
+  // taken, so bit n asks for a transfer n places after the next one taken
+  // here. No transfer beyond the tile's last is taken. A tile's first
+  // transfer is taken only while this unit is ready for it and start_ok
+  // stays high at the next edge, so that the issue stage takes it at the
+  // edge after and the tile is in flight before a commit or bank load could
+  // be applied.
+  logic cdef_first_ok;
+
+  assign cdef_first_ok = started || cdef_valid || (cdef_ready && start_next);
+  assign cdef_admit    = {beyond_valid, after_valid, here_valid} & {3{cdef_first_ok}};
 
   // BOUNDARY INPUT
   logic [5:0]   bound_request;
@@ -215,6 +233,7 @@ module lr_window #(
     .bnd_data       (bnd_data),
     .bnd_last       (bnd_last),
     .err_bnd_last   (err_bnd_last),
+    .admit          (bnd_admit),
     .pass_mark      (pass_mark),
     .luma_progress  (progress[0]),
     .taps_progress  (progress[2]),

@@ -14,6 +14,7 @@ module lr_window_bound (
   input  logic [39:0]  bnd_data,
   input  logic         bnd_last,
   output logic         err_bnd_last,
+  output logic [2:0]   admit,             // to the port slice
   // PROGRESS ELSEWHERE
   input  logic [15:0] pass_mark,     // first unfinished pass: block, pass
   input  logic [13:0]  luma_progress,     // priming still to do: block, phase
@@ -34,9 +35,7 @@ module lr_window_bound (
   // verilator lint_off UNUSEDSIGNAL
   logic        first_column;
   // verilator lint_on UNUSEDSIGNAL
-  // verilator lint_off UNUSEDSIGNAL
   logic        last_column;
-  // verilator lint_on UNUSEDSIGNAL
   logic        top;
   // verilator lint_off UNUSEDSIGNAL
   logic        bottom;
@@ -150,6 +149,60 @@ module lr_window_bound (
   assign below_allowed = row == 7'd0 || pass_mark > {above_block, 3'd2};
   assign above_allowed = top || (luma_progress > {block, 1'b0} && taps_progress > {block, 1'b0}
                                  && cb_progress > {block, 1'b0} && cr_progress > {block, 1'b0});
+
+  // PORT ADMISSION
+  // The port slice holds up to two transfers that this unit has not taken.
+  // Bit n lets it take one more with n transfers on their way: the tile must
+  // still have that transfer, and every row up to it must be let in. Both
+  // only ever become true at a given position, so the unit takes whatever
+  // the slice holds. The last three rows of a superblock are chroma, and in
+  // a last column 8 samples wide a chroma row is a single transfer, so the
+  // transfer two places on can lie two rows ahead.
+  logic       single;            // chroma rows of one transfer
+  logic [3:0] after_next_index;
+  logic       next_single;       // the next row is one transfer
+  logic       next_last_row;     // the next superblock is in the last row
+  logic       later_rows;        // a later superblock of the tile sends rows
+  logic       second_end;        // the transfer after the next one ends the superblock
+  logic [2:0] left;
+  logic       row_allowed;
+  logic       next_allowed;      // the row after this one
+  logic       after_next_allowed;
+  logic       next_block_allowed;
+  logic [1:0] past_row;          // the transfer 1 or 2 places on is past this row
+
+  function automatic logic gate(input logic [3:0] i, input logic above, input logic below);
+    gate = i >= 4'd6 ? above : below;
+  endfunction
+
+  function automatic logic luma_row(input logic [3:0] i);
+    luma_row = i == 4'd0 || i == 4'd1 || i == 4'd6 || i == 4'd7;
+  endfunction
+
+  assign single             = width[6:3] == 4'd1;
+  assign after_next_index   = (!full_height && (next_index == 4'd2 || next_index == 4'd4))
+                              ? next_index + 4'd2 : next_index + 4'd1;
+  assign next_single        = single && index != 4'd11 && !luma_row(next_index);
+  assign next_last_row      = row == rows_last || (row + 7'd1 == rows_last && last_column);
+  assign later_rows         = !final_block && (!next_last_row || height_last >= 7'd62);
+  assign second_end         = (index == 4'd11 && transfer + 4'd1 == transfer_last)
+                              || (index == 4'd10 && row_end && single);
+  assign left[0]            = !done && has_rows;
+  assign left[1]            = left[0] && (!block_end || later_rows);
+  assign left[2]            = left[0] && ((!block_end && !second_end) || later_rows);
+  assign next_block_allowed = (top && !last_column) || pass_mark > {above_block + 13'd1, 3'd2};
+  assign row_allowed        = gate(index, above_allowed, below_allowed);
+  assign next_allowed       = index == 4'd11 ? next_block_allowed
+                                             : gate(next_index, above_allowed, below_allowed);
+  assign after_next_allowed = index >= 4'd10 ? next_block_allowed
+                                             : gate(after_next_index, above_allowed, below_allowed);
+  assign past_row[0]        = row_end;
+  assign past_row[1]        = 5'(transfer) + 5'd2 > 5'(transfer_last);
+
+  assign admit[0] = run && left[0] && row_allowed;
+  assign admit[1] = run && left[1] && row_allowed && (!past_row[0] || next_allowed);
+  assign admit[2] = run && left[2] && row_allowed && (!past_row[1] || next_allowed)
+                    && (!(row_end && next_single) || after_next_allowed);
 
   // GATHER
   logic [1:0][39:0] gather;

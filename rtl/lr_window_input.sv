@@ -19,6 +19,7 @@ module lr_window_input (
   output logic [13:0]  after,
   output logic         here_valid,
   output logic         after_valid,
+  output logic         beyond_valid,      // the tile has a transfer after the one after here
   output logic         here_free,         // goes to the stores only
   output logic         after_free,
   output logic         here_free_ok,
@@ -101,6 +102,7 @@ module lr_window_input (
   logic [5:0]  row_last;
   logic        row_end;
   logic        block_end;
+  logic        after_end;         // the transfer after here ends its superblock
   logic        take;
 
   assign take          = cdef_valid && cdef_ready && !done;
@@ -108,6 +110,8 @@ module lr_window_input (
   assign row_last      = plane == 2'd0 ? 6'(height - 7'd1) : 6'(height[6:1] - 6'd1);
   assign row_end       = transfer == transfer_last;
   assign block_end     = row_end && row == row_last && plane == 2'd2;
+  assign after_end     = !after_next_block && after_plane == 2'd2 && after_row == 6'(height[6:1] - 6'd1)
+                         && after_transfer == 4'(width[6:3] - 4'd1);
   assign advance       = take && block_end;
 
   // successor of the current transfer inside its superblock
@@ -161,6 +165,7 @@ module lr_window_input (
   assign after          = {after_parity, after_plane, after_row, after_transfer};
   assign here_valid     = !done;
   assign after_valid    = !done && !(block_end && final_block);
+  assign beyond_valid   = after_valid && !(after_end && final_block);
   assign here_free      = free_row(plane, row);
   assign after_free     = free_row(after_plane, after_row);
   // luma rows 61 to 63 overwrite the previous block's rows, which its line copy reads

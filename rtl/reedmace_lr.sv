@@ -98,7 +98,7 @@ module reedmace_lr #(
 
   // ROOT CLOCK GATE
   logic root_enable;
-  logic port_enable;
+  logic port_open;
   logic datapath_clk;
 
   lr_clock_gate u_root_gate (
@@ -114,6 +114,7 @@ module reedmace_lr #(
   logic [1:0]   cfg_qset;
   logic         cfg_ok;
   logic         start_ok;
+  logic         start_next;
   logic [LANES-1:0] bank_we;
   logic [7:0]   bank_addr;
   logic [116:0] bank_wdata;
@@ -123,6 +124,7 @@ module reedmace_lr #(
   logic         err_prm_plane;
   logic         err_prm_mode;
   logic         sb_done;
+  logic         cdef_open;     // the CDEF port's ready register
 
   lr_apb_regs u_apb_regs (
     .pclk          (pclk),
@@ -143,49 +145,84 @@ module reedmace_lr #(
     .err_prm_plane (err_prm_plane),
     .err_prm_mode  (err_prm_mode),
     .sb_done       (sb_done),
+    .cdef_open     (cdef_open),
     .cfg_width     (cfg_width),
     .cfg_height    (cfg_height),
     .cfg_qset      (cfg_qset),
     .cfg_ok        (cfg_ok),
     .start_ok      (start_ok),
+    .start_next    (start_next),
     .bank_we       (bank_we),
     .bank_addr     (bank_addr),
     .bank_wdata    (bank_wdata),
     .root_enable   (root_enable),
-    .port_enable   (port_enable)
+    .port_open     (port_open)
   );
 
   // PORT QUALIFIERS
-  // A closed gate or a datapath not yet reset must never show a stale ready
-  // or valid. The synchronizer output covers the cycles from the fall of
-  // rst_n until the tree has reset the datapath, and it gates the ports
-  // alone, because it falls asynchronously with rst_n.
-  logic stream_open;
-  logic writeback_open;
+  // Every ready and wb_valid at the pins comes from a register on the
+  // datapath clock. The readies take port_open into their next state, so
+  // none is high while the root gate is closed, and wb_valid needs no such
+  // term because the gate stays open until a tile's last word has left. Only
+  // the main reset synchronizer output still gates the pins, since it falls
+  // with rst_n before any clock edge.
 
-  assign stream_open = root_enable & port_enable & main_rst_sync_n;
-  assign writeback_open = root_enable & main_rst_sync_n;
+  // The units and slices see a transfer only where the port shows one. Their
+  // side takes the reset from the second tree level, a synchronous copy of
+  // the synchronizer output. It closes two cycles after the pins when rst_n
+  // falls, and the tree resets the slices and units a cycle later, so a
+  // transfer taken in between is dropped. It opens a cycle before they leave
+  // reset, while every ready and valid is still low.
+  logic unit_open;
 
-  // The units see a handshake only where the port shows one, so valid and
-  // ready are gated on both sides. Their side takes the reset from the
-  // second tree level, a synchronous copy of the synchronizer output. It
-  // closes two cycles after the ports when rst_n falls, and the tree resets
-  // the units a cycle later, so a transfer taken in between is dropped. It
-  // opens a cycle before the units leave reset, while their readies and
-  // valids are still low.
-  logic unit_stream_open;
-  logic unit_writeback_open;
-  logic open_cdef_valid;
-  logic open_bnd_valid;
-  logic open_prm_valid;
-  logic open_wb_ready;
+  assign unit_open = rst_tree_main_2;
 
-  assign unit_stream_open = root_enable & port_enable & rst_tree_main_2;
-  assign unit_writeback_open = root_enable & rst_tree_main_2;
-  assign open_cdef_valid = cdef_valid & unit_stream_open;
-  assign open_bnd_valid = bnd_valid & unit_stream_open;
-  assign open_prm_valid = prm_valid & unit_stream_open;
-  assign open_wb_ready = wb_ready & unit_writeback_open;
+  // CDEF PORT
+  logic [2:0]  cdef_admit;
+  logic        slice_cdef_valid;
+  logic        slice_cdef_last;
+  logic [39:0] slice_cdef_data;
+  logic        window_cdef_ready;
+
+  lr_port_slice #(
+    .WIDTH (41)
+  ) u_cdef_slice (
+    .clk       (datapath_clk),
+    .rst_n     (rst_tree_main_3),
+    .in_valid  (cdef_valid & unit_open),
+    .in_ready  (cdef_open),
+    .in_data   ({cdef_last, cdef_data}),
+    .admit     (cdef_admit & {3{port_open}}),
+    .out_valid (slice_cdef_valid),
+    .out_ready (window_cdef_ready),
+    .out_data  ({slice_cdef_last, slice_cdef_data})
+  );
+
+  assign cdef_ready = cdef_open & main_rst_sync_n;
+
+  // BOUNDARY PORT
+  logic        bnd_slice_ready;
+  logic [2:0]  bnd_admit;
+  logic        slice_bnd_valid;
+  logic        slice_bnd_last;
+  logic [39:0] slice_bnd_data;
+  logic        window_bnd_ready;
+
+  lr_port_slice #(
+    .WIDTH (41)
+  ) u_bnd_slice (
+    .clk       (datapath_clk),
+    .rst_n     (rst_tree_main_3),
+    .in_valid  (bnd_valid & unit_open),
+    .in_ready  (bnd_slice_ready),
+    .in_data   ({bnd_last, bnd_data}),
+    .admit     (bnd_admit & {3{port_open}}),
+    .out_valid (slice_bnd_valid),
+    .out_ready (window_bnd_ready),
+    .out_data  ({slice_bnd_last, slice_bnd_data})
+  );
+
+  assign bnd_ready = bnd_slice_ready & main_rst_sync_n;
 
   // PARAMETER PORT
   logic         par_valid;
@@ -199,7 +236,8 @@ module reedmace_lr #(
     .clk           (datapath_clk),
     .rst_n         (rst_tree_main_3),
     .test_en       (test_en),
-    .prm_valid     (open_prm_valid),
+    .port_open     (port_open),
+    .prm_valid     (prm_valid & unit_open),
     .prm_data      (prm_data),
     .prm_ready     (param_ready),
     .par_valid     (par_valid),
@@ -211,11 +249,9 @@ module reedmace_lr #(
     .err_prm_mode  (err_prm_mode)
   );
 
-  assign prm_ready = param_ready & stream_open;
+  assign prm_ready = param_ready & main_rst_sync_n;
 
   // WINDOW UNIT
-  logic               window_cdef_ready;
-  logic               window_bnd_ready;
   logic               unit_sbpar;
   logic               credit_return;
   logic               win_valid;
@@ -234,18 +270,21 @@ module reedmace_lr #(
     .clk           (datapath_clk),
     .rst_n         (rst_tree_main_3),
     .test_en       (test_en),
-    .cdef_valid    (open_cdef_valid),
+    .cdef_valid    (slice_cdef_valid),
     .cdef_ready    (window_cdef_ready),
-    .cdef_data     (cdef_data),
-    .cdef_last     (cdef_last),
-    .bnd_valid     (open_bnd_valid),
+    .cdef_data     (slice_cdef_data),
+    .cdef_last     (slice_cdef_last),
+    .cdef_admit    (cdef_admit),
+    .bnd_valid     (slice_bnd_valid),
     .bnd_ready     (window_bnd_ready),
-    .bnd_data      (bnd_data),
-    .bnd_last      (bnd_last),
+    .bnd_data      (slice_bnd_data),
+    .bnd_last      (slice_bnd_last),
+    .bnd_admit     (bnd_admit),
     .cfg_width     (cfg_width),
     .cfg_height    (cfg_height),
     .cfg_ok        (cfg_ok),
     .start_ok      (start_ok),
+    .start_next    (start_next),
     .par_valid     (par_valid),
     .par_y         (par_y),
     .par_cb        (par_cb),
@@ -266,9 +305,6 @@ module reedmace_lr #(
     .win_pix       (win_pix),
     .win_luma      (win_luma)
   );
-
-  assign cdef_ready = window_cdef_ready & stream_open;
-  assign bnd_ready = window_bnd_ready & stream_open;
 
   // FILTER
   logic                out_valid;
@@ -331,11 +367,11 @@ module reedmace_lr #(
     .wb_mask       (wb_mask),
     .wb_eol        (wb_eol),
     .wb_last       (wb_last),
-    .wb_ready      (open_wb_ready),
+    .wb_ready      (wb_ready & unit_open),
     .credit_return (credit_return),
     .sb_done       (sb_done)
   );
 
-  assign wb_valid = output_wb_valid & writeback_open;
+  assign wb_valid = output_wb_valid & main_rst_sync_n;
 
 endmodule
