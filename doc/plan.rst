@@ -18,13 +18,14 @@ Data flow
 ---------
 
 CDEF samples arrive on ``cdef_*`` and the saved pre-CDEF rows on ``bnd_*``,
-both at the west edge. The window unit keeps the rows of the current
-superblock that a window still needs, reads the rows of the superblock row
-above from the line buffers and stripe-boundary stores, and forms one window
-a cycle for LANES = 4 horizontally adjacent output samples. Each lane
-classifies its sample, takes its coefficients from its own bank or from the
-unit's parameter word, and computes the filtered value. The output unit
-buffers the results and sends them east on ``wb_*``.
+both at the west edge, each through a register slice at its pins. The window
+unit keeps the rows of the current superblock that a window still needs, reads
+the rows of the superblock row above from the line buffers and stripe-boundary
+stores, and forms one window a cycle for LANES = 4 horizontally adjacent
+output samples. Each lane classifies its sample, takes its coefficients from
+its own bank or from the unit's parameter word, and computes the filtered
+value. The output unit buffers the results and sends them east on ``wb_*``
+from its writeback slice.
 
 Stripes
 -------
@@ -266,7 +267,7 @@ Units
        and clip, centre and sideband delay line
    * - output
      - ``lr_output``
-     - output FIFO with credit return, writeback register
+     - output FIFO with credit return, writeback slice
    * - APB registers
      - ``lr_apb_regs``
      - register file, shadow configuration, commit and bank-load
@@ -274,6 +275,9 @@ Units
    * - parameter port
      - ``lr_param``
      - input register, FIFO of six words, plane check
+   * - port slices
+     - ``lr_port_slice`` (CDEF, boundary, writeback)
+     - two-entry register slice with its ready in a register
    * - wrappers
      - ``lr_sram_256x128``, ``lr_clock_gate``, ``lr_sync``,
        ``lr_reset_sync``
@@ -326,6 +330,68 @@ Pipeline registers are named by stage (``s<N>_*``). The bank's own input
 latch takes the address at the end of stage 3, so stage 3 ends at the SRAM
 pins.
 
+Ports
+-----
+
+Every stream signal goes into a register at its pins, and every output of a
+stream comes from one, so that no port path reaches past its first register.
+The port budgets (Budgets) then cover only the way between the pin and that
+register, and the cross-block paths, such as the window unit's transfer
+decision from the CDEF stream, start at registers and have the whole period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - register at the pins
+   * - ``cdef_valid``, ``cdef_data``, ``cdef_last``, ``cdef_ready``
+     - CDEF slice ``u_cdef_slice``
+   * - ``bnd_valid``, ``bnd_data``, ``bnd_last``, ``bnd_ready``
+     - boundary slice ``u_bnd_slice``
+   * - ``prm_valid``, ``prm_data``
+     - input register of ``lr_param``
+   * - ``prm_ready``
+     - the parameter FIFO's ready register
+   * - ``wb_*`` outputs, ``wb_ready``
+     - writeback slice ``u_output.u_slice``
+   * - ``apb_*`` inputs
+     - response and configuration registers, through the address decode
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - response registers
+
+A port slice (``lr_port_slice``) holds two entries: the output register, which
+its unit reads, and a skid register for a transfer that arrives while the
+unit does not take one. Its ready is a register, decided a cycle ahead on
+the assumption that a transfer arrives whenever the ready is high, so a
+source with no gaps keeps the full rate. The window unit tells each input
+slice whether one more transfer may follow the ones it holds: the tile must
+still have that transfer, the boundary unit must be going to let its row in,
+and a tile's first CDEF transfer needs ``RUN`` and no pending commit or bank
+load at the next edge. A ready therefore stays low wherever interface.rst
+says so. The parameter port needs no slice, because its input register
+already takes ``prm_data`` and ``prm_valid`` from the pins and its FIFO
+reserves room for a word before the ready rises.
+
+Each ready and ``wb_valid`` is ANDed at the pin with the main reset
+synchronizer output, because interface.rst has them fall with ``rst_n``
+before any clock edge. That gate is the only logic between a port register
+and a pin. Every
+ready register takes the port enable (``RUN`` or a tile in flight, with a
+valid configuration) into its next state, so no ready is high while the root
+gate is closed.
+
+The input slices add one cycle between the pins and the window unit, and the
+writeback slice's output register is the writeback register, so the output
+side adds none. The filter latency L is unchanged. A slice goes on taking
+transfers while the window unit pauses and has them ready when it resumes,
+so the superblock cycle count does not change.
+
+The APB ports keep their structure. Their inputs pass through the address
+decode into the response and configuration registers within one ``pclk``
+cycle, against a budget of half the 10 ns period, and the outputs come
+straight from the response registers. Registering the inputs first would
+cost a wait state on every access.
+
 Clocks, resets and modes
 ------------------------
 
@@ -344,7 +410,8 @@ Clocks, resets and modes
 
 The datapath runs on ``clk`` behind a root clock gate whose enable is
 ``RUN`` (synchronized), or a tile in flight, or a pending commit or bank load,
-or the main domain in reset. The reset synchronizers, the crossings' first
+or the main domain in reset, or ``cdef_ready`` high in the cycle before, so
+that a tile's first transfer reaches the window unit from its slice. The reset synchronizers, the crossings' first
 stages and the logic that makes this enable run on the ungated clock. Each
 pipeline stage group of a lane has its own gate, closed while the unit in
 that stage is off or the stage holds no window.
@@ -438,9 +505,8 @@ half of the core:
 
 The window unit sits east of the SRAM block, the lanes fill the east part,
 and the output FIFO stands at the east edge. Every port register stands at
-its pins: the CDEF and boundary stream registers on the west edge, the
-parameter and APB registers on the north edge, the writeback register on the
-east edge. Signals route on M1 to M7, and M8 and M9 carry the power straps
+its pins: the CDEF and boundary slices on the west edge, the parameter and
+APB registers on the north edge, the writeback slice on the east edge. Signals route on M1 to M7, and M8 and M9 carry the power straps
 above the M1 and M2 rails, with via stacks down to the rails and the SRAMs'
 M4 pins.
 
