@@ -47,6 +47,17 @@ data and the flags stable until the transfer. The block may raise or lower a
 ready at any time, and never makes a ready depend combinationally on the valid
 of the same stream.
 
+Every stream is registered at the pins. ``cdef_ready``, ``bnd_ready``,
+``prm_ready`` and ``wb_valid`` come from registers, gated only by the main
+reset (Resets alone and together), and ``wb_data`` and the sideband come
+straight from the writeback register. A source therefore sees a ready change
+only just after a rising edge of ``clk``, except that it falls with
+``rst_n``. The CDEF and boundary streams enter through a port slice that
+holds up to two transfers which the window unit has not taken yet. A
+transfer that happened is never dropped except by ``rst_n``, and the rules
+below on when a ready is low hold at the pins, counting the transfers that a
+slice holds.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,10 +165,12 @@ same transfer count as on the CDEF stream, in this order:
 
 Row numbers are local to the superblock. A row outside the picture is left
 out (with ``h = 62``, luma row 62 and chroma row 31). ``bnd_last`` is set on
-the last transfer of the superblock's boundary rows. The rows below the edge
-come first because the block stores the rows above the edge only after the
-superblock's own chroma has read the saved rows of the superblock above, and
-holds ``bnd_ready`` low until then.
+the last transfer of the superblock's boundary rows. ``bnd_ready`` is high
+only while a tile is in flight, and never for a transfer beyond the tile's
+last boundary row. The rows below the edge come first because the block
+stores the rows above the edge only after the superblock's own chroma has
+read the saved rows of the superblock above, and holds ``bnd_ready`` low
+until then.
 
 Parameter words
 ~~~~~~~~~~~~~~~
@@ -247,8 +260,15 @@ Back-pressure and latency
 The filter pipeline has a fixed latency of L = 7 cycles, from the window
 register to the lane output register, in every mode. With ``wb_ready`` high,
 an output transfer whose window was completed by a CDEF transfer leaves
-exactly L + 3 = 10 cycles after that CDEF transfer: one cycle for the input
-register, one for the window register and one for the writeback register.
+L + 4 = 11 cycles after that CDEF transfer when the window unit takes the
+transfer from the CDEF port slice at the next edge: one cycle each for the
+port slice, the input register, the window register and the writeback
+register. A transfer that the slice takes while the window unit is not ready
+for it waits there, and its output leaves later by as many cycles, so no
+output leaves earlier than L + 4 cycles after its CDEF transfer. The slice
+holds at most two transfers, so only the one or two taken just before the
+window unit pauses wait.
+
 ``wb_ready`` low stops the writeback register and, once the output FIFO's
 credits are used up, the window unit. Nothing is lost, and the output order
 does not change.
@@ -373,6 +393,11 @@ Requests that meet
   while no tile is in flight. While one is pending, the next tile does not
   start (``cdef_ready`` stays low). A commit clears the main-domain error bits
   and ``SB_DONE``.
+* ``cdef_ready`` rises for a tile's first transfer only if ``RUN`` is still
+  set and no commit or bank load is pending at the next ``clk`` edge, as the
+  main domain sees them. The tile is then in flight before either could be
+  applied. After a tile's last CDEF transfer, ``cdef_ready`` stays low until
+  the block is ready for the next tile.
 * A bank load (``BANK_CTRL.START`` written 1) writes the staged 117 bits to
   entry ``BANK_ADDR.entry`` of every bank selected by the mask, all in one
   cycle, only while no tile is in flight. While one is pending, the next tile
@@ -394,8 +419,9 @@ Resets alone and together
   waiting for a ``clk`` edge. A write of 1 to
   ``CTRL.COMMIT`` or ``BANK_CTRL.START`` while ``STATUS.MAIN_RESET`` is 1 ends
   with ``apb_pslverr``.
-* ``rst_n`` alone clears the main domain: the tile in flight, the parameter
-  FIFO, the committed configuration and the main-domain error bits are lost.
+* ``rst_n`` alone clears the main domain: the tile in flight, the transfers
+  held in the port slices, the parameter FIFO, the committed configuration
+  and the main-domain error bits are lost.
   The coefficient banks and the APB registers keep their contents. A commit
   or bank load that is still pending when the APB side sees the main domain
   in reset is dropped and sets ``COMMIT_ABORT`` or ``BANK_ABORT``. The main
