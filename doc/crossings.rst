@@ -179,7 +179,12 @@ The main side computes ``root_enable`` on the ungated clock. It is forced to
 the gated flop that drives it holds while the gate is closed. A ``bank_we``
 pulse is sent only with the gate open, and the gate stays open until the
 request falls, long after the pulse. At the ports, every ready and
-``wb_valid`` are ANDed with ``root_enable`` and with the main reset
-synchronizer output, which falls as soon as ``rst_n`` does. The readies are
-also ANDed with ``port_enable``, which is high with a valid configuration and
-``RUN`` or a tile in flight.
+``wb_valid`` come from registers behind the gate and are ANDed with the main
+reset synchronizer output, which falls as soon as ``rst_n`` does. The ready
+registers take ``port_open`` (a valid configuration and ``RUN`` or a tile in
+flight) into their next state. ``root_enable`` is loaded at the same edge from
+a superset of these terms, so no ready is high while the gate is closed. It
+also stays high for a cycle after the CDEF port's ready, whose register sits
+behind the gate, so that a tile's first transfer reaches the window unit.
+``wb_valid`` is low whenever the gate closes, since the gate stays open until
+a tile's last word has left.

@@ -148,8 +148,8 @@ luma, 8 samples a word (bits 79:0, sample 0 in bits 9:0):
    * - read rows 61 to 63 for the line-buffer copy
      - from the Cr pass's step 1 on, in the free cycles of the next luma input
    * - last read of the old words
-     - the copy; the next superblock's rows 61 to 63 are refused (cdef_ready
-       low) until it is done
+     - the copy; the next superblock's rows 61 to 63 are refused (the issue
+       stage's ready low) until it is done
 
 The next superblock's rows 0 to 60 complete windows of its luma pass, which
 starts only after this superblock's last window, so the tap reads are always
@@ -262,8 +262,9 @@ Rows 59, 60, 28 and 29 form the above area, the others the below area.
      - during its chroma passes
 
 The boundary stream is held off (bnd_ready low) where a write would come too
-early; the rows below the edge come first in the stream, so holding the rows
-above never delays them.
+early, and its port slice takes no transfer of a row that is held off. The
+rows below the edge come first in the stream, so holding the rows above never
+delays them.
 
 Kept columns
 ------------
@@ -333,15 +334,24 @@ that no higher client takes in that cycle.
 CDEF readiness
 --------------
 
-``cdef_ready`` is a register, so it is decided two edges before the transfer
+The issue stage takes CDEF transfers from the output register of the CDEF
+port slice, one cycle after the pins. Its ready (``cdef_ready`` of
+``lr_window``) is a register, so it is decided two edges before the transfer
 that it admits. The issue stage raises it only when the item that would take
 that transfer (the current one or the next, whichever follows this cycle's
 decision) is the one that the transfer completes, its step is ready, and a
-credit will be left. A transfer accepted at edge e is therefore always taken
-at edge e+1 into the window register, and the writeback transfer follows 10
-cycles later. Transfers that complete no window are accepted on their own
-terms. The advance enable is a register and reaches the window registers
-through clock gates.
+credit will be left. A transfer taken from the slice at edge e is therefore
+always at edge e+1 in the window register, and the writeback transfer
+follows 10 cycles later. Transfers that complete no window are accepted on
+their own terms. The advance enable is a register and reaches the window
+registers through clock gates.
+
+The slice holds up to two transfers that the issue stage has not taken, and
+its own ready at the pins looks only at the tile's remaining transfers (and,
+for the tile's first, at ``RUN`` and the pending requests), not at the issue
+stage's ready. Where the issue stage pauses, the one or two transfers taken
+just before wait in the slice. The boundary slice likewise holds at most two
+transfers, and only of rows that the boundary unit will let in.
 
 Cycle count
 -----------
@@ -383,8 +393,8 @@ hide. Over the tile we measured 12,957 cycles from the first CDEF transfer
 to the last window, 1,619.6 a superblock, against the 1,689 budget and 1,568
 windows a superblock. The figures come from our window testbench with the
 ``workload`` case, no stream gaps and credits back after 10 cycles; the
-block-level testbench on the same case reports ``sb_cycles`` 1620 and
-``sb_cycles_max`` 1763.
+block-level testbench on the same case reports ``sb_cycles`` 1621 and
+``sb_cycles_max`` 1763, with and without the port slices (runs/ports-1.rst).
 
 Narrow last columns
 ~~~~~~~~~~~~~~~~~~~
@@ -397,12 +407,12 @@ Outside the tile's first column a step needs its staged kept words at its
 first item. Each staging register holds one word, so the next step's word is
 read only once the current step has left its first item. The read is granted
 in the step's second cycle and the word settles two cycles later. The next
-step's first item is admitted one cycle after that, because ``cdef_ready`` and
-the step check that paces the other items are registers. A step that needs a
-new word therefore starts at least 4 cycles after the step before it. The
-staging reads of C and D share one line-buffer picker, which grants one read
-a cycle, so a step that needs two new words starts at least 5 cycles after
-the step before it. These steps need new words:
+step's first item is admitted one cycle after that, because the issue stage's
+ready and the step check that paces the other items are registers. A step that
+needs a new word therefore starts at least 4 cycles after the step before it.
+The staging reads of C and D share one line-buffer picker, which grants one
+read a cycle, so a step that needs two new words starts at least 5 cycles
+after the step before it. These steps need new words:
 
 * luma steps 1, 3, ..., 61, which push the first row of a kept word (two rows
   a word), at least 4 cycles

@@ -273,10 +273,10 @@ In wb.hex, masked-off samples are 0 and must not be compared. ``mode`` is
 the unit's mode after mapping the reserved mode to off. ``cdef_index`` is
 the 0-based line index in cdef.hex (comment line not counted) of the CDEF
 transfer that completes the transfer's window, or FFFFFF when a stored row,
-a pre-CDEF row or an edge repeat completes it. With ``wb_ready`` high, a
-transfer with an index leaves exactly 10 ``clk`` cycles after that CDEF
-transfer. The model sets the index as follows, with r the local row and j
-the transfer in its row:
+a pre-CDEF row or an edge repeat completes it. When a transfer with an
+index leaves after that CDEF transfer is given in interface.rst
+(Back-pressure and latency), since the model has no cycles. The model sets
+the index as follows, with r the local row and j the transfer in its row:
 
 * Luma main row r, with ``r+3 <= 60``, ``r+3 <= h-1`` and ``4j+3 <= w-1``,
   is completed by CDEF luma row r+3, transfer j, of the same superblock.
