@@ -90,7 +90,7 @@ module lr_apb_main (
   logic [1:0] start_quiet;
   logic       settled;
 
-  assign start_next = rst_n & run_seen & !commit_seen & !bank_seen;
+  assign start_next = run_seen & !commit_seen & !bank_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,6 +247,6 @@ module lr_apb_main (
     end
   end
 
-  assign port_open = rst_n & cfg_ok & (run_seen | tile_busy);
+  assign port_open = cfg_ok & (run_seen | tile_busy);
 
 endmodule

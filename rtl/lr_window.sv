@@ -210,7 +210,7 @@ module lr_window #(
   // be applied.
   logic cdef_first_ok;
 
-  assign cdef_first_ok = started || cdef_valid || (cdef_ready && start_next);
+  assign cdef_first_ok = started || (cdef_ready && start_next);
   assign cdef_admit    = {beyond_valid, after_valid, here_valid} & {3{cdef_first_ok}};
 
   // BOUNDARY INPUT
