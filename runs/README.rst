@@ -1,13 +1,13 @@
 Runs
 ====
 
-The RTL is frozen from commit ee25333 on. Commit 821b4b7 made the one
-change that the routed runs asked for: a register level after the main-reset
+The RTL is frozen from commit ee25333 on. Commit 821b4b7 made the one change
+that the routed runs asked for: a register level after the main-reset
 synchronizer, whose last stage drove 52 sinks on route-2 and may not be
-copied. Commit 154b362 stopped holding 107 register bits that only ever hold
-a constant, the 103 points that sign-off's RTL comparison left to random
-runs in run signoff-3 among them (rtl-constants.rst). Commit efe4663
-registers every stream port at its pins, because every worst setup path of
+copied. Commit 154b362 stopped holding 107 register bits that only ever hold a
+constant, the 103 points that sign-off's RTL comparison left to random runs in
+run signoff-3 among them (rtl-constants.rst). Commits efe4663 and 285693c
+register every stream port at its pins, because every worst setup path of
 signoff-4 starts at ``cdef_valid`` (ports-1.rst). Any later change needs a
 reason from a report, a review or a failing test.
 
@@ -245,7 +245,7 @@ DRC the router's markers at the end. Area is the die.
      - 334.368 x 209.520
      - signoff-4.rst
    * - ports-1, stream ports registered at their pins (RTL and bench only)
-     - efe4663
+     - 285693c
      - bench
      - 
      - 

@@ -1,8 +1,9 @@
 ports-1: every stream port registered at its pins
 =================================================
 
-The RTL change of commit efe4663 and the bench runs on it. Nothing here has
-been through synthesis, layout or sign-off.
+The RTL change of commits efe4663 and 285693c (three redundant terms of the
+port admission removed) and the bench runs on it. Nothing here has been
+through synthesis, layout or sign-off.
 
 Cause
 -----
@@ -97,7 +98,7 @@ entry with its two flags, less ``port_enable``.
 Runs
 ----
 
-``make bench`` on commit 1282b40 (before) and efe4663 (after), and a probe
+``make bench`` on commit 1282b40 (before) and 285693c (after), and a probe
 copy of the testbench, not committed, that takes the latency from the pins
 less 4, requires at least 7, and counts the outputs that leave later. The
 probe also checks, every cycle, that no tile's first CDEF transfer waits in
