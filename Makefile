@@ -32,7 +32,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc co
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
 
-FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/port_regions.tcl flow/scan_swap.tcl
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(RUN_DIR)/floorplan.$(FLOORPLAN_HASH)
 

@@ -129,7 +129,7 @@ foreach {side patterns} $pin_sides {
   foreach pattern $patterns { lappend names {*}[lsearch -all -inline -glob $ports $pattern] }
   switch $side {
     left    { set region left:[format %.3f-%.3f $band_y0 $band_y1] }
-    right   { set region right:* }
+    right   { set region right:[format %.3f-%.3f $band_y0 $band_y1] }
     default { set region $side:[format %.3f-%.3f [expr {$block_x1 + 2}] [expr {$core_x1 - 2}]] }
   }
   set_io_pin_constraint -pin_names $names -region $region
@@ -166,6 +166,7 @@ pdngen -failed_via_report $run_dir/failed_vias.rpt
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+source flow/port_regions.tcl
 
 report_design_area
 write_stage 2_floorplan

@@ -33,6 +33,9 @@ set sram_groups {
 }
 
 # PINS
+# Width of the strips that hold the stream ports' register slices
+set port_strip 21.6
+
 set pin_sides {
   left   {cdef_* bnd_*}
   right  {wb_*}
