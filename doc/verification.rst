@@ -338,13 +338,34 @@ expectation that the run states.
 Latency and throughput
 ----------------------
 
-A counter of ``clk`` rising edges stamps every CDEF transfer. For every output
-whose ``cdef_index`` is not FFFFFF we take the cycles from that CDEF transfer
-to the output's transfer and subtract 3. The result must be 7 for every output
-of every mode. We check this in every run that keeps ``wb_ready`` high through
-the tile, and the workload run prints the value together with the count and
-range per mode. On the present design all 11,328 timed outputs of the workload
-give 7.
+A counter of ``clk`` rising edges stamps every CDEF transfer. An output
+whose ``cdef_index`` is not FFFFFF leaves L + 3 cycles after the window unit
+takes that CDEF transfer from the CDEF port slice, and the pins do not show
+that edge. The bench therefore models the slice as plan.rst describes it:
+
+* It holds at most two transfers and decides its ready a cycle ahead, so
+  transfer n is taken after the edge at which it arrived, after the
+  transfers before it, and at the latest at the edge before transfer n + 2
+  arrived.
+* Within a tile its ready is low only while it is full. Where transfer n + 2
+  was held off by ``cdef_ready``, transfer n was therefore taken exactly at
+  the edge before n + 2 arrived.
+
+Where the two bounds meet (n + 2 arrived two edges after n) or n + 2 was held
+off, the take edge is known, and the output must leave exactly L + 3 cycles
+after it with L = 7 in every mode. ``FIGURE latency`` is the L of these
+outputs. Elsewhere, after a gap in the source or for the last two transfers
+of a tile, the take edge that L = 7 implies must lie within the bounds. We
+check this in every run that keeps ``wb_ready`` high through the tile, and
+the workload run prints L with the count and range per mode.
+
+On the present design the take edge is known for every one of the 11,328
+timed outputs of the workload, and each gives L = 7. 470 of them waited in
+the slice while the window unit paused, by up to 111 cycles, so they left
+later than L + 4 cycles after the pins, as interface.rst allows. Note that
+the check holds the slice to plan.rst. A slice whose ready stayed low for a
+cycle after it stopped being full would still meet interface.rst, but fails
+here, because the take edge that the model infers is then a cycle late.
 
 ``sb_cycles`` is the number of cycles from the first CDEF transfer to the last
 writeback transfer, divided by the superblock count and rounded. ``sb_cycles_max``

@@ -15,6 +15,7 @@ module reedmace_lr_tb;
   localparam int SB_MAX = 256;
   localparam int HOLD_MAX = 8;
   localparam int SETUP_CYCLES = 36;        // last-row set-up allowed by the schedule check
+  localparam int FILTER_LATENCY = 7;       // L, window register to lane output register
 
   // REGISTER MAP
   localparam logic [11:0] ID_REG         = 12'h000;
@@ -227,8 +228,13 @@ module reedmace_lr_tb;
   int unsigned prm_random = 3;
   int unsigned wb_random = 4;
   int unsigned test_random = 5;
+  int          stream_epoch = 0;           // counts stream restarts
   int          cdef_stamp [0:CDEF_MAX-1];
   int          cdef_stamp_tile [0:CDEF_MAX-1];
+  int          cdef_stamp_epoch [0:CDEF_MAX-1];
+  int          cdef_later [0:CDEF_MAX-1];  // edge of the transfer two places on, or NEVER
+  bit          cdef_later_held [0:CDEF_MAX-1]; // and that transfer was held off by cdef_ready
+  bit          cdef_waiting = 1'b0;         // cdef_valid seen without cdef_ready
 
   // OUTPUT CHECK STATE
   bit  dual = 1'b0;                       // compare against wb_mem and wb_alt
@@ -241,6 +247,11 @@ module reedmace_lr_tb;
   int  latency_count [4];
   int  latency_low [4];
   int  latency_high [4];
+  int  latency_held = 0;                   // timed outputs whose transfer waited in the CDEF slice
+  int  latency_wait_max = 0;
+  int  latency_bounded = 0;                // outputs only bounded by the slice's rules
+  int  take_source = -1;                   // last timed CDEF transfer of the tile, and its take edge
+  int  take_edge = 0;
   int  output_mismatches = 0;
   int  tile_first_cycle = 0;
   int  tile_last_cycle = 0;
@@ -353,6 +364,7 @@ module reedmace_lr_tb;
 
   always @(posedge clk) begin
     int position;
+    if (rst_n && cdef_valid && cdef_ready !== 1'b1) cdef_waiting = 1'b1;
     if (rst_n && cdef_valid && cdef_ready) begin
       position = cdef_sent % cdef_count;
       if (position == 0) begin
@@ -364,6 +376,13 @@ module reedmace_lr_tb;
       end
       cdef_stamp[position] = cycle;
       cdef_stamp_tile[position] = tiles_started;
+      cdef_stamp_epoch[position] = stream_epoch;
+      cdef_later[position] = NEVER;
+      if (cdef_sent >= 2) begin
+        cdef_later[(cdef_sent - 2) % cdef_count] = cycle;
+        cdef_later_held[(cdef_sent - 2) % cdef_count] = cdef_waiting && position >= 2;
+      end
+      cdef_waiting = 1'b0;
       cdef_sent++;
     end
   end
@@ -486,6 +505,9 @@ module reedmace_lr_tb;
     int          position;
     int          mode;
     int          latency;
+    int          take;
+    int          first_take;
+    int          last_take;
     logic [79:0] expected;
     logic [23:0] source;
 
@@ -523,21 +545,47 @@ module reedmace_lr_tb;
     end
 
     // LATENCY
+    // The CDEF slice holds at most two transfers and decides its ready a cycle ahead, so the window unit takes
+    // transfer n at an edge from the one after n arrived, and after the transfers before it, to the one before
+    // n + 2 arrived. Within a tile the ready is low only while the slice is full, so where n + 2 was held off
+    // the slice handed n on at the edge before n + 2 arrived. The output leaves L + 3 cycles after that take.
     source = expected[71:48];
     mode = int'(expected[79:78]);
     if (check_latency && !dual && source != NO_INDEX) begin
-      if (cdef_stamp_tile[source] != tiles_done + 1) begin
+      if (cdef_stamp_tile[source] != tiles_done + 1 || cdef_stamp_epoch[source] != stream_epoch) begin
         note_error($sformatf("output transfer %0d left before CDEF transfer %0d that completes its window",
                              position, source));
       end else begin
-        latency = cycle - cdef_stamp[source] - 3;
-        if (latency_value < 0) latency_value = latency;
-        latency_count[mode]++;
-        if (latency < latency_low[mode]) latency_low[mode] = latency;
-        if (latency > latency_high[mode]) latency_high[mode] = latency;
-        if (latency != latency_value || latency != 7) begin
-          note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d, so L = %0d (first L seen %0d, required 7)",
-                               position, mode, latency + 3, source, latency, latency_value));
+        take = cycle - FILTER_LATENCY - 3;
+        first_take = cdef_stamp[source] + 1;
+        if (take_source >= 0 && int'(source) > take_source && take_edge + int'(source) - take_source > first_take)
+          first_take = take_edge + int'(source) - take_source;
+        last_take = (cdef_later[source] == NEVER) ? NEVER : cdef_later[source] - 1;
+        if (last_take < first_take) begin
+          note_error($sformatf("CDEF transfer %0d arrived %0d cycles after transfer %0d, before the slice can have handed on the one before it",
+                               int'(source) + 2, cdef_later[source] - cdef_stamp[source], source));
+        end else if (last_take == first_take || (last_take != NEVER && cdef_later_held[source])) begin
+          latency = cycle - last_take - 3;
+          if (latency_value < 0) latency_value = latency;
+          latency_count[mode]++;
+          if (last_take > cdef_stamp[source] + 1) latency_held++;
+          if (last_take - cdef_stamp[source] - 1 > latency_wait_max) latency_wait_max = last_take - cdef_stamp[source] - 1;
+          if (latency < latency_low[mode]) latency_low[mode] = latency;
+          if (latency > latency_high[mode]) latency_high[mode] = latency;
+          if (latency != latency_value || latency != FILTER_LATENCY) begin
+            note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d, which the slice handed on after %0d, so L = %0d (first L seen %0d, required %0d)",
+                                 position, mode, cycle - cdef_stamp[source], source, last_take - cdef_stamp[source],
+                                 latency, latency_value, FILTER_LATENCY));
+          end
+          take_source = int'(source);
+          take_edge = last_take;
+        end else if (take < first_take || take > last_take) begin
+          note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d: with L = %0d the window unit took it %0d cycles after the pins, but the slice hands it on from %0d to %0d cycles after",
+                               position, mode, cycle - cdef_stamp[source], source, FILTER_LATENCY,
+                               take - cdef_stamp[source], first_take - cdef_stamp[source],
+                               last_take - cdef_stamp[source]));
+        end else begin
+          latency_bounded++;
         end
       end
     end
@@ -552,6 +600,7 @@ module reedmace_lr_tb;
     wb_seen++;
     if (wb_seen % wb_count == 0) begin
       tiles_done++;
+      take_source = -1;
       tile_last_cycle = cycle;
       tile_last_ns = $realtime;
       sb_done_expected += sb_count;
@@ -874,6 +923,9 @@ module reedmace_lr_tb;
     tiles_posted = 0;
     tiles_started = 0;
     tiles_done = 0;
+    stream_epoch++;
+    cdef_waiting = 1'b0;
+    take_source = -1;
   endtask
 
   task automatic main_reset_starts();
@@ -1709,6 +1761,8 @@ module reedmace_lr_tb;
         note_error($sformatf("no output of mode %0d was timed", mode));
       end
     end
+    $display("latency: %0d of the timed outputs waited in the CDEF slice, up to %0d cycles, and %0d more lie within its bounds",
+             latency_held, latency_wait_max, latency_bounded);
     lanes = $bits(wb_mask);
     $display("FIGURE sb_cycles %0d", (tile_last_cycle - tile_first_cycle + sb_count / 2) / sb_count);
     $display("FIGURE sb_cycles_max %0d", sb_longest);
