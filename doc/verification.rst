@@ -330,10 +330,49 @@ Concurrent assertions hold in every run.
      - after the first reset has acted
    * - ``apb_pready`` is 1
      - every ``pclk`` edge with presetn high
+   * - the readies and ``wb_valid`` change only within a quarter period after
+       a rising ``clk`` edge, except that they fall while rst_n is low
+     - after the first reset has acted
+   * - ``wb_data`` and the sideband change only within a quarter period after
+       a rising ``clk`` edge
+     - after the first reset has acted
+   * - ``bnd_ready`` is 1 only while a tile is in flight and the tiles
+       started still have boundary transfers to come
+     - rst_n high
+   * - an output completed by a CDEF transfer leaves at the latest L + 3
+       cycles after the last edge at which the CDEF slice can hand that
+       transfer on (see Latency and throughput), so no transfer is dropped
+     - runs that keep ``wb_ready`` high through the tile
 
 A tile is in flight, for these checks, from its first CDEF transfer to its
 last writeback transfer. PSLVERR is checked on every access against the
-expectation that the run states.
+expectation that the run states. The bench drives every input on a falling
+edge of ``clk``, so a ready that followed its own valid through logic would
+change half a period after the rising edge. The quarter period allows for the
+clock-to-output delay of the cell models in the netlist simulations.
+
+Each new port rule was seen to fail on a bad input, applied to a copy of the
+RTL and not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bad input
+     - result
+   * - change only after a rising edge
+     - ``cdef_ready`` also ANDed with ``cdef_valid | !cdef_last`` at the pin
+     - resets run fails 45 times, ``cdef_ready`` changed 0.340 ns after the
+       edge (the workload passes, because the ready is already low whenever
+       ``cdef_last`` stays high without valid)
+   * - ``bnd_ready`` within a tile
+     - the boundary slice admits whenever the port is open
+     - workload and idle fail, first with ``bnd_ready`` high before the
+       first tile starts, then after the tile's last boundary transfer
+   * - no transfer dropped
+     - the port slice never fills its skid entry
+     - idle fails first on output transfer 18, which had not left 13 cycles
+       after its CDEF transfer, and workload on mismatching outputs
 
 Latency and throughput
 ----------------------

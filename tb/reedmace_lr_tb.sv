@@ -76,6 +76,7 @@ module reedmace_lr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   int   cycle = 0;
+  real  clk_rise_ns = 0.0;
   real  main_release_ns = 0.0;
   real  apb_release_ns = 0.0;
 
@@ -252,6 +253,7 @@ module reedmace_lr_tb;
   int  latency_bounded = 0;                // outputs only bounded by the slice's rules
   int  take_source = -1;                   // last timed CDEF transfer of the tile, and its take edge
   int  take_edge = 0;
+  int  late_output = -1;
   int  output_mismatches = 0;
   int  tile_first_cycle = 0;
   int  tile_last_cycle = 0;
@@ -611,6 +613,22 @@ module reedmace_lr_tb;
     if (rst_n && wb_valid === 1'b1 && wb_ready) check_output();
   end
 
+  // A transfer that the slice took is never dropped: the output it completes leaves by L + 3 cycles after the
+  // last edge at which the slice can hand it on.
+  always @(posedge clk) begin
+    logic [23:0] source;
+    if (rst_n && check_latency && !dual && wb_seen < wb_expected && wb_seen != late_output) begin
+      source = wb_mem[wb_seen % wb_count][71:48];
+      if (source != NO_INDEX && cdef_stamp_tile[source] == tiles_done + 1 && cdef_stamp_epoch[source] == stream_epoch
+          && cdef_later[source] != NEVER && cycle > cdef_later[source] - 1 + FILTER_LATENCY + 3) begin
+        note_error($sformatf("output transfer %0d has not left %0d cycles after CDEF transfer %0d that completes its window, which the slice must have handed on %0d cycles after the pins",
+                             wb_seen % wb_count, cycle - cdef_stamp[source], source,
+                             cdef_later[source] - 1 - cdef_stamp[source]));
+        late_output = wb_seen;
+      end
+    end
+  end
+
   // INTERFACE RULES
   always @(negedge clk) begin
     in_flight = tiles_started > tiles_done;
@@ -619,6 +637,36 @@ module reedmace_lr_tb;
     check_closed = checks_armed && !run_set && ($realtime - run_off_ns > 60.0) && !in_flight
                    && cycle - last_busy_cycle > 1;
     check_ready_closed = check_closed && cycle - last_busy_cycle > 16;
+  end
+
+  // The readies, wb_valid and the writeback outputs come from registers, so they change only just after a rising
+  // edge of clk. The readies and wb_valid also fall with rst_n.
+  function automatic void check_port_change(input string name, input bit falls_with_reset, input logic value);
+    if (!checks_armed || finished) return;
+    if (falls_with_reset && rst_n === 1'b0 && value === 1'b0) return;
+    if (clk !== 1'b1 || $realtime - clk_rise_ns > period_ns / 4.0) begin
+      note_error($sformatf("%s changed to %b %0.3f ns after the last rising edge of clk", name, value,
+                           $realtime - clk_rise_ns));
+    end
+  endfunction
+
+  always @(cdef_ready) check_port_change("cdef_ready", 1'b1, cdef_ready);
+  always @(bnd_ready) check_port_change("bnd_ready", 1'b1, bnd_ready);
+  always @(prm_ready) check_port_change("prm_ready", 1'b1, prm_ready);
+  always @(wb_valid) check_port_change("wb_valid", 1'b1, wb_valid);
+  always @(wb_data or wb_mask or wb_plane or wb_eol or wb_last) check_port_change("wb_data or its sideband", 1'b0, 1'b0);
+
+  // bnd_ready is high only while a tile is in flight and while a started tile still has boundary transfers.
+  always @(negedge clk) begin
+    if (checks_armed && rst_n === 1'b1 && bnd_ready === 1'b1) begin
+      if (tiles_started <= tiles_done) begin
+        note_error($sformatf("bnd_ready is high with no tile in flight (%0d tiles started, %0d done)", tiles_started,
+                             tiles_done));
+      end else if (bnd_sent >= tiles_started * bnd_count) begin
+        note_error($sformatf("bnd_ready is high after all %0d boundary transfers of the %0d tiles started",
+                             bnd_sent, tiles_started));
+      end
+    end
   end
 
   // Ports close as soon as rst_n falls, through the synchronizer's asynchronous
@@ -926,6 +974,7 @@ module reedmace_lr_tb;
     stream_epoch++;
     cdef_waiting = 1'b0;
     take_source = -1;
+    late_output = -1;
   endtask
 
   task automatic main_reset_starts();
@@ -2538,7 +2587,10 @@ module reedmace_lr_tb;
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0) clk = ~clk;
+        if (clk) clk_rise_ns = $realtime;
+      end
       begin
         #(pclk_offset_ns);
         forever #(5.0) pclk = ~pclk;
