@@ -122,11 +122,13 @@ Runs
    * - resets
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
-       while idle (review finding R8), both together, and the sweeps below.
+       while idle (review finding R8), both together, the sweeps below, and
+       the tile start sweeps.
    * - errors
      - ``+test=errors +case=small``
      - Register map, out-of-range geometry, a commit while a tile is in
-       flight, and the four stream errors.
+       flight, a next tile offered behind a request, and the four stream
+       errors.
    * - idle
      - ``+test=idle +case=small``
      - A tile, a 10 us idle stretch with RUN = 0, then a tile again.
@@ -274,6 +276,29 @@ the request must have been applied and not aborted. After each experiment
 STATUS must show no tile in flight and nothing pending, and the abort bits are
 cleared by writing 1.
 
+Tile start sweeps
+~~~~~~~~~~~~~~~~~
+
+A tile's first CDEF transfer may be taken only if the main domain still sees
+``RUN`` set and no commit or bank load pending at that edge. The main domain
+sees a write through two synchronizer stages within three ``clk`` cycles, and
+takes a commit or bank load no sooner than three cycles after that
+(crossings.rst). With the block idle and ``cdef_ready`` high, the last part of
+the resets run writes ``RUN`` = 0, a commit of the other quantizer set, or a
+load of the other value of the swept entry, and offers the short tile's first
+transfer at one ``clk`` edge in each experiment, from 3 periods before to 6
+after the ``pclk`` edge that completes the write. We require:
+
+* The short tile matches the old or the new outcome. With ``RUN`` = 0 it either
+  runs whole or has no transfer until ``RUN`` is set again.
+* A tile that ran with the old outcome started at most three ``clk`` periods
+  after the write.
+* After a commit or bank load, no tile started from three to four periods after
+  the write, where the request is pending for certain.
+
+On the present design the last tile with the old outcome starts 1.2 to 1.7 ns
+after the write, and the first with the new one about 40 ns after it.
+
 Errors run
 ~~~~~~~~~~
 
@@ -288,6 +313,11 @@ Errors run
   and STATUS.COMMIT_PENDING read 1, and writes to WIDTH, HEIGHT, QSET and CTRL
   end with PSLVERR and change nothing. The tile must still match the old
   QSET. After it ends the commit is applied and SB_DONE reads 0.
+* A next tile offered without a gap behind a tile in flight, during which
+  ``RUN`` = 0, a commit of the same configuration or a load of a bank line
+  with its own contents is written. The next tile must not start before the
+  tile in flight has ended, and with ``RUN`` = 0 not until ``RUN`` is set
+  again. Its output must match.
 * One tile each with ``cdef_last`` moved from the last transfer to one a third
   of the way in, ``bnd_last`` missing, the Cb word's plane field set to 2, and
   mode 3 on the Cr unit, which is off in ``small``. A fifth tile has all four.
@@ -373,6 +403,17 @@ RTL and not committed:
      - the port slice never fills its skid entry
      - idle fails first on output transfer 18, which had not left 13 cycles
        after its CDEF transfer, and workload on mismatching outputs
+   * - tile start sweeps
+     - the window unit admits a tile's first transfer without
+       ``start_next`` (``lr_window.sv``, ``cdef_first_ok``)
+     - resets fails 4 times: after a commit and after a bank load, tiles
+       started 2.18 to 2.62 ns after the write and ran with the new outcome
+   * - next tile behind a request
+     - the window unit admits transfers beyond the tile's last
+       (``cdef_admit`` without the remaining-transfer terms)
+     - errors fails: the next tile started 100 cycles before the tile in
+       flight ended, behind ``RUN`` = 0 and behind a commit (idle and
+       workload pass)
 
 Latency and throughput
 ----------------------

@@ -2084,6 +2084,38 @@ module reedmace_lr_tb;
     expect_register(SB_DONE_REG, 32'hFFFF, 32'h0, {what, ": SB_DONE after the commit"});
   endtask
 
+  // The next tile's data follow a tile in flight without a gap, while RUN = 0 (kind 0), a commit of the same
+  // configuration (kind 1) or a load of a bank line with its own contents (kind 2) is written during that tile. The
+  // next tile must not start before the tile in flight has ended, and with RUN = 0 not at all.
+  task automatic next_tile_behind_request(input int kind);
+    string what;
+    int    ended;
+    what = (kind == 0) ? "RUN = 0" : ((kind == 1) ? "commit" : "bank load");
+    post_tile();
+    wait_outputs(wb_seen + wb_count / 4, {"tile before a ", what});
+    if (kind == 0) write_run(1'b0);
+    else if (kind == 1) apb_write(CTRL_REG, COMMIT | RUN, 1'b0);
+    else bank_load(bank_mem[0]);
+    post_tile();
+    wait_tiles(tiles_posted - 1, {"tile with a ", what, " behind it"});
+    ended = tile_last_cycle;
+    if (kind == 1) note_commit();
+    if (kind == 0) begin
+      repeat (300) @(posedge clk);
+      if (tiles_started != tiles_posted - 1) note_error("the next tile started with RUN = 0");
+      poll_register(STATUS_REG, ACTIVE | TILE_BUSY, 32'h0, 10, "STATUS.ACTIVE after RUN = 0");
+      write_run(1'b1);
+    end
+    wait_tiles(tiles_posted, {"tile behind a ", what});
+    if (tile_first_cycle <= ended) begin
+      note_error($sformatf("the tile behind a %s started %0d cycles before the tile in flight ended", what,
+                           ended - tile_first_cycle));
+    end
+    if (kind == 1) poll_register(CTRL_REG, COMMIT, 32'h0, 10, "commit behind a tile");
+    if (kind == 2) bank_settle();
+    check_after_tile(ACTIVE, case_errors, {"after the tile behind a ", what});
+  endtask
+
   task automatic test_errors();
     int widths [6];
     int heights [6];
@@ -2133,6 +2165,8 @@ module reedmace_lr_tb;
     expect_register(SB_DONE_REG, 32'hFFFF, 32'h0, "SB_DONE after the delayed commit");
     apb_write(QSET_REG, 32'(tile_qset), 1'b0);
     commit_config(1'b1);
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) next_tile_behind_request(kind);
 
     // stream errors, one at a time and together
     off_unit = 1'b0;
@@ -2527,7 +2561,117 @@ module reedmace_lr_tb;
         end
       end
     end
+    tile_start_sweeps();
     test_mode_bypass();
+  endtask
+
+  // TILE START
+  // A tile's first CDEF transfer may come only while the main domain still sees RUN set and nothing pending at that
+  // edge. It sees a write within three clk cycles, through two synchronizer stages, and takes a request no sooner
+  // than three cycles after that, so a first transfer is refused from three to four cycles after the write and,
+  // for RUN = 0, from three cycles on. It is offered from 3 periods before to 6 after the pclk edge that completes
+  // the write. Kind 0 writes RUN = 0, kind 1 commits the other quantizer set and kind 2 loads the other value of
+  // the swept entry.
+  task automatic start_experiment(input int kind, input int step);
+    string what;
+    real   written_ns;
+    real   first_ns;
+    int    old_state;
+    int    target;
+    int    outcome;
+    int    started;
+    int    sent;
+    what = (kind == 0) ? "RUN = 0" : ((kind == 1) ? "commit" : "bank load");
+    old_state = (kind == 1) ? committed_index : short_state;
+    target = 1 - old_state;
+    if (kind == 1) apb_write(QSET_REG, 32'(short_qset[target]), 1'b0);
+    if (kind == 2) stage_bank_line({3'b0, 4'hF, 8'(64 * short_qset[0] + short_class), short_value[target]});
+    repeat (4) @(posedge pclk);
+    started = tiles_started;
+    sent = cdef_sent;
+
+    // The write ends at the fourth pclk edge after this one.
+    @(posedge pclk);
+    fork
+      begin
+        if (kind == 0) apb_write(CTRL_REG, 32'h0, 1'b0);
+        else if (kind == 1) apb_write(CTRL_REG, COMMIT | RUN, 1'b0);
+        else apb_write(BANK_CTRL_REG, 32'h1, 1'b0);
+        written_ns = apb_end_ns;
+      end
+      begin
+        #(20.0 + (step - 1) * period_ns);
+        post_tile();
+      end
+    join
+
+    if (kind == 0) begin
+      repeat (300) @(posedge clk);
+      outcome = (tiles_started != started) ? 1 : 0;
+      first_ns = tile_first_ns - written_ns;
+      if (outcome == 0 && cdef_sent != sent) note_error($sformatf("%s, step %0d: a CDEF transfer but no tile", what, step));
+      if (outcome == 1) wait_tiles(tiles_posted, {what, " short tile"});
+      poll_register(STATUS_REG, ACTIVE | TILE_BUSY, 32'h0, 10, {what, ": STATUS.ACTIVE"});
+      write_run(1'b1);
+      if (outcome == 0) wait_tiles(tiles_posted, {what, " short tile after RUN = 1"});
+      if (!dual_main_ok) note_error($sformatf("%s, step %0d: the short tile does not match", what, step));
+    end else begin
+      wait_tiles(tiles_posted, {what, " short tile"});
+      first_ns = tile_first_ns - written_ns;
+      outcome = dual_main_ok ? 0 : (dual_alt_ok ? 1 : -1);
+      if (kind == 1) begin
+        poll_register(CTRL_REG, COMMIT, 32'h0, 10, {what, ": CTRL.COMMIT"});
+        note_commit();
+        committed_index = target;
+      end else begin
+        poll_register(BANK_CTRL_REG, 32'h1, 32'h0, 10, {what, ": BANK_CTRL.START"});
+        short_state = target;
+      end
+      if (outcome < 0) begin
+        note_error($sformatf("%s, step %0d: the short tile matches neither the old nor the new outcome", what, step));
+      end
+    end
+
+    if (kind == 0 && outcome == 0) $display("%s, step %0d: no CDEF transfer until RUN = 1", what, step);
+    else $display("%s, step %0d: first CDEF transfer %0.2f ns after the write, outcome %0d of old %0d", what, step,
+                  first_ns, outcome, (kind == 0) ? 1 : old_state);
+    if (outcome == ((kind == 0) ? 1 : old_state) && first_ns > 3.0 * period_ns + 0.001) begin
+      note_error($sformatf("%s, step %0d: the tile started %0.2f ns after the write, later than three clk cycles",
+                           what, step, first_ns));
+    end
+    if (kind != 0 && first_ns > 3.0 * period_ns + 0.001 && first_ns < 4.0 * period_ns + 0.001) begin
+      note_error($sformatf("%s, step %0d: the tile started %0.2f ns after the write, while the request was pending",
+                           what, step, first_ns));
+    end
+  endtask
+
+  task automatic tile_start_sweeps();
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 1) begin
+        set_swept_entry(short_value[short_state]);
+        fill_short_expectation(1'b0, short_qset[0]);
+        fill_short_expectation(1'b1, short_qset[1]);
+      end else begin
+        write_config(tile_width, tile_height, short_qset[0]);
+        commit_config(1'b1);
+        committed_index = 0;
+        set_swept_entry(short_value[0]);
+        fill_short_expectation(1'b0, short_qset[0]);
+        set_swept_entry(short_value[1]);
+        fill_short_expectation(1'b1, short_qset[0]);
+        if (kind == 0) begin
+          /*verilator unroll_disable*/
+          for (int index = 0; index < wb_count; index++) wb_alt[index] = wb_mem[index];
+          if (short_state == 1) begin
+            /*verilator unroll_disable*/
+            for (int index = 0; index < wb_count; index++) wb_mem[index] = wb_alt[index];
+          end
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int step = -3; step <= 6; step++) start_experiment(kind, step);
+    end
   endtask
 
   // TEST MODE
