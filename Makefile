@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include flow/gds.mk
 -include scripts/layoutchecks.mk
 -include scripts/netsim.mk
+-include scripts/port_registers.mk
 -include scripts/netbench.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk

@@ -573,11 +573,49 @@ Each was seen to fail on a bad input: a broken or swapped chain link, a
 register whose reset path is cut, a changed latency figure, and the
 full-load activity given as the idle one.
 
+Port registers
+--------------
+
+``make port-registers`` (``scripts/port_registers.mk``) checks in a
+gate-level netlist that ``cdef_ready``, ``bnd_ready``, ``prm_ready`` and
+``wb_valid`` come from registers. ``scripts/port_registers.py`` traces the
+fan-in of each port back through combinational cells, whose pin directions
+and functions it reads from the kit's SS Liberty files, and stops at the
+output of a register or macro. Every path must end at a register output or a
+constant. An input port, an undriven net, a latch, a clock gate, a cell
+missing from the libraries or a combinational loop fails the port. The
+script prints the registers of each cone and its depth in gates, and exits 1
+on a failure. ``NETLIST`` names another netlist than the default,
+``build/flow/synth/synth.v``.
+
+``test_mode`` and ``scan_en`` are held at 0, as in functional use. An input
+of a cell that cannot change the cell's output under these constants is not
+followed, and pins on one net are toggled together. This drops the
+test-mode bypass of the main reset synchronizer, so the synchronizer's
+output is its second stage, a register. Without the holds the check reaches
+``rst_n`` and ``test_mode`` through that bypass, which interface.rst allows
+in test only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - synthesized netlist of branch ``bench`` (``make synth``)
+     - pass in 11 s. Each port has two registers and is 3 gates deep: its
+       own register (``u_cdef_slice.in_ready``, ``u_bnd_slice.in_ready``,
+       ``u_param.prm_ready``, ``u_output.u_slice.out_valid``) and
+       ``u_main_reset_sync.stage_second``
+   * - the same, damaged by ``tests/faults/cdef_ready_from_valid.py``, which
+       puts the AND gate that drives ``cdef_ready`` on ``cdef_valid`` in
+       place of the slice's ready register
+     - fail: ``input port cdef_valid via _3757_.A``; the other three ports
+       pass
+
 What is not checked
 -------------------
 
 * The values of masked-off samples.
-* That no ready depends combinationally on its own valid.
 * The test ports, beyond the test-mode release of the resets run.
   ``scan_en`` is held at 0 and ``scan_out`` is not looked at.
 * Reserved register bits, and writes to read-only registers, whose response
