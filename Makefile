@@ -143,7 +143,7 @@ check-floorplan: $(PLACE_STAMP)
 # which later whole runs are held to; --release applies the release bars.
 SIGNOFF_JOBS := 4
 SIGNOFF_OPTIONS ?=
-SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power
+SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power port-registers
 
 signoff: $(RUN_DIR)/6_final.gds
 	status=0; \

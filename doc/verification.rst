@@ -296,8 +296,8 @@ after the ``pclk`` edge that completes the write. We require:
 * After a commit or bank load, no tile started from three to four periods after
   the write, where the request is pending for certain.
 
-On the present design the last tile with the old outcome starts 1.2 to 1.7 ns
-after the write, and the first with the new one about 40 ns after it.
+On the present design the last tile with the old outcome starts 1.06 to
+1.30 ns after the write, and the first with the new one about 40 ns after it.
 
 Errors run
 ~~~~~~~~~~
@@ -451,8 +451,10 @@ here, because the take edge that the model infers is then a cycle late.
 writeback transfer, divided by the superblock count and rounded. ``sb_cycles_max``
 is the longest span between consecutive ``wb_last`` transfers, the first taken
 from the first CDEF transfer. Both come from the workload run, whose inputs are
-never starved and whose output is never stalled. The budget of 1,689 cycles is
-a goal for sign-off, which the bench prints but does not enforce.
+never starved and whose output is never stalled. They count from the first
+CDEF transfer at the pins, a cycle before the window unit takes it, and kept
+their values (1621 and 1763) through the port slices. The budget of 1,689
+cycles is a goal for sign-off, which the bench prints but does not enforce.
 
 Schedule
 ~~~~~~~~
@@ -482,7 +484,7 @@ Figures
 
    * - figure
      - run
-     - value in the bench check of runs/mutants-3.rst
+     - value in the bench check of runs/ports-bench.rst
    * - ``sb_cycles``
      - workload
      - 1621
@@ -497,7 +499,7 @@ Figures
      - 7
    * - ``tile_start_ns``, ``tile_end_ns``
      - workload
-     - 13118, 21934 (a power window without the bank loads)
+     - 13118, 21935 (a power window without the bank loads)
    * - ``idle_start_ns``, ``idle_end_ns``
      - idle
      - 14553, 24553
@@ -514,7 +516,11 @@ the seed of its plusargs to the simulator, else 1. The build lists are the RTL,
 our own simulation models of the SRAM and clock gate from ``sim/``, and the
 bench.
 
-The twelve runs took 13.6 s of CPU together in Verilator, against 10.0 s for
+With the port checks and the tile start sweeps the twelve runs took 9.7 s of
+CPU together in Verilator, against 8.7 s for the bench before them on the
+same RTL, and the harness reported 13.0 s of simulation
+(``runs/ports-bench.rst``). Earlier, the twelve runs took 13.6 s of CPU
+together in Verilator, against 10.0 s for
 the bench before the late boundary rows and the schedule check, both measured
 back to back on a machine loaded by layout runs (``runs/mutants-3.rst``). The
 longest are the stalls and resets runs at about 3 s each. The harness
@@ -586,7 +592,8 @@ constant. An input port, an undriven net, a latch, a clock gate, a cell
 missing from the libraries or a combinational loop fails the port. The
 script prints the registers of each cone and its depth in gates, and exits 1
 on a failure. ``NETLIST`` names another netlist than the default,
-``build/flow/synth/synth.v``.
+``build/flow/synth/synth.v``. ``make signoff`` and ``.ci/run`` run it on the
+synthesized netlist.
 
 ``test_mode`` and ``scan_en`` are held at 0, as in functional use. An input
 of a cell that cannot change the cell's output under these constants is not
@@ -771,10 +778,70 @@ reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
 ``BANK_CUT`` branch of ``lr_apb_main.sv``.
 
 The RTL change of runs/rtl-constants.rst moved the harness's numbering by
-one. The same five mutants survive and are now numbered 11, 93, 102, 103
+one. The same five mutants survived and were numbered 11, 93, 102, 103
 and 110; the mutant that ``make proof-mutant102`` proves equivalent is 103,
 and the head-valid mutant, equivalent as argued below, is 102. The proof
 target keeps its former number.
+
+The port registers of commits efe4663 and 285693c changed the draw. The
+fourth run, on the bench with the port checks above (``runs/ports-bench.rst``),
+caught 28 of 30 and 16 of 20 (bars 26 and 14). Coverage reached every line
+(1,568 of 1,568) and 764 of 766 branches. Six mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 13 (was 11)
+     - line copy, ``inflight`` inverted in ``pending``
+     - not caught, the faster copy is a valid design (above)
+   * - 29
+     - boundary slice, ``port_open`` inverted in bit 2 of its admission
+       (``rtl/reedmace_lr.sv``)
+     - not caught, changes only the boundary port's rate (see below)
+   * - 93
+     - parameter FIFO, ``prm_ready`` after an accepted word
+     - not caught, the port has no rate (above)
+   * - 102
+     - window issue, ``advance`` with ``head_valid`` stuck at 1
+     - equivalent (below)
+   * - 103
+     - window issue, ``next_holds[0]`` with ``staged_valid[0]`` stuck at 1
+     - equivalent, proved by ``make proof-mutant102``, whose number is
+       unchanged
+   * - 105
+     - lane 0, stage 2 clock gate enable with ``!rst_n`` stuck at 1
+       (``rtl/lr_lane.sv``)
+     - equivalent (see below)
+
+The CDEF input mutant with ``done`` never set is no longer drawn. Since
+efe4663 ``done`` also decides the CDEF slice's admission, so the argument
+below no longer holds. Applied by hand it fails the errors run, where the
+next tile behind a request starts 98 cycles before the tile in flight ends,
+and passes every other run.
+
+Mutant 29 sets bit 2 of the boundary slice's admission to 0 whenever the
+port is open, and to the boundary unit's own bit when it is closed. The
+slice only consults bit 2 while it holds a transfer, which happens only in a
+tile, where the port is open. So within a tile the slice takes no transfer
+while two are held or on their way, and a source with no gaps gets two
+transfers in three cycles where the unit would take one a cycle. Nothing
+else changes, and all twelve runs pass with it applied by hand. At the pins
+the mutant looks like the real slice in front of a boundary unit that takes
+two transfers in three cycles. No document gives the boundary unit's rate,
+and interface.rst gives the boundary port none, so a check would pin the
+present unit's intake. We leave it, as the parameter FIFO mutant.
+
+Mutant 105 keeps the stage 2 clock gate of lane 0 open. The only register
+behind it, ``s2_difference``, is read only by the stage 3 register. The stage
+enables come from a shift register in the delay line (``s1_active`` to
+``s6_active``) that never stalls, so stage 3 loads exactly one cycle after
+stage 2 loaded a window, and in that cycle ``s2_difference`` holds the same
+value with or without the mutant. Only the power changes. All twelve runs
+pass with it applied by hand. The harness's proof of such an enable did not
+finish within its minute, so it counts the mutant as a survivor.
 
 Mutant 102 proof
 ~~~~~~~~~~~~~~~~
