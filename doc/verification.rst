@@ -634,7 +634,7 @@ What is not checked
   given.
 * The throughput budget, which is a sign-off goal, and the cycles of
   superblocks less than 64 rows high.
-* The rate of the parameter port.
+* The rates of the parameter and boundary ports (mutants 93 and 29).
 * Geometries other than those of the cases and the short tile. The bench
   model covers only one-superblock tiles of a single stripe.
 
