@@ -440,7 +440,9 @@ check this in every run that keeps ``wb_ready`` high through the tile, and
 the workload run prints L with the count and range per mode.
 
 On the present design the take edge is known for every one of the 11,328
-timed outputs of the workload, and each gives L = 7. 470 of them waited in
+timed outputs of the workload, and each gives L = 7. Over the twelve runs it
+is known for all but 6 of 226,682 timed outputs, which lie within the bounds
+(2 each in edge32, edge60 and units). Every run prints these counts. 470 of them waited in
 the slice while the window unit paused, by up to 111 cycles, so they left
 later than L + 4 cycles after the pins, as interface.rst allows. Note that
 the check holds the slice to plan.rst. A slice whose ready stayed low for a

@@ -316,6 +316,10 @@ module reedmace_lr_tb;
   endfunction
 
   task automatic finish_bench();
+    if (latency_count[0] + latency_count[1] + latency_count[2] + latency_count[3] + latency_bounded > 0) begin
+      $display("latency: %0d outputs timed exactly, %0d within the CDEF slice's bounds",
+               latency_count[0] + latency_count[1] + latency_count[2] + latency_count[3], latency_bounded);
+    end
     finished = 1'b1;
     if (errors > shown) $display("%0d more errors not shown", errors - shown);
     if (errors == 0) $display("BENCH PASS");
@@ -1810,8 +1814,8 @@ module reedmace_lr_tb;
         note_error($sformatf("no output of mode %0d was timed", mode));
       end
     end
-    $display("latency: %0d of the timed outputs waited in the CDEF slice, up to %0d cycles, and %0d more lie within its bounds",
-             latency_held, latency_wait_max, latency_bounded);
+    $display("latency: %0d of the outputs timed exactly waited in the CDEF slice, up to %0d cycles", latency_held,
+             latency_wait_max);
     lanes = $bits(wb_mask);
     $display("FIGURE sb_cycles %0d", (tile_last_cycle - tile_first_cycle + sb_count / 2) / sb_count);
     $display("FIGURE sb_cycles_max %0d", sb_longest);
