@@ -61,8 +61,9 @@ Results
      - none pass (all 11,328 give L = 8)
      - 11,328 of 11,328, L = 7; 470 waited in the slice, up to 111 cycles
    * - outputs timed in the twelve runs
-     - 226,682, each failing
-     - 226,682, all but 6 exactly (the other 6 within the slice's bounds)
+     - 217,956, each failing
+     - 226,682 (six more tiles in the errors run), all but 6 exactly, the
+       other 6 within the slice's bounds
    * - ``sb_cycles``, ``sb_cycles_max``
      - 1621, 1763
      - 1621, 1763
