@@ -37,7 +37,9 @@ boundary transfers are all in, no CDEF transfer is dropped, and a tile's
 first transfer comes only under the stated conditions (tile start sweeps in
 the resets run, next tile behind a request in the errors run).
 ``make port-registers`` traces the readies and ``wb_valid`` back to registers
-in a netlist. The bench stays outside the block, as sign-off requires.
+in a netlist. The bench stays outside the block, as sign-off requires. The
+``RUN`` = 0 sweep also covers the case that ports-1 left to reasoning, ``RUN``
+falling in the cycle in which a tile's first CDEF transfer arrives.
 
 Results
 -------
