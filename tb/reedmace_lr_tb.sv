@@ -2666,10 +2666,9 @@ module reedmace_lr_tb;
         fill_short_expectation(1'b1, short_qset[0]);
         if (kind == 0) begin
           /*verilator unroll_disable*/
-          for (int index = 0; index < wb_count; index++) wb_alt[index] = wb_mem[index];
-          if (short_state == 1) begin
-            /*verilator unroll_disable*/
-            for (int index = 0; index < wb_count; index++) wb_mem[index] = wb_alt[index];
+          for (int index = 0; index < wb_count; index++) begin
+            if (short_state == 1) wb_mem[index] = wb_alt[index];
+            else wb_alt[index] = wb_mem[index];
           end
         end
       end
