@@ -1056,7 +1056,10 @@ module reedmace_lr_tb;
     if (main_reset_ns < 40.0) main_reset_ns = 40.0;
     forget_staged(1'b1);
     /*verilator unroll_disable*/
-    for (int position = 0; position < CDEF_MAX; position++) cdef_stamp_tile[position] = 0;
+    for (int position = 0; position < CDEF_MAX; position++) begin
+      cdef_stamp_tile[position] = 0;
+      cdef_stamp_epoch[position] = -1;
+    end
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
       /*verilator unroll_disable*/
