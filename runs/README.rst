@@ -256,7 +256,7 @@ DRC the router's markers at the end. Area is the die.
      - 
      - ports-1.rst
    * - ports-bench, the bench and port checks for the registered ports
-     - 82d806c
+     - 4347616
      - bench
      - 
      - 

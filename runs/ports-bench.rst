@@ -3,7 +3,11 @@ ports-bench: the bench and checks for the registered ports
 
 The bench changes and new checks that follow the port registers of
 ports-1.rst, on the RTL of commit 285693c, which they leave unchanged. The
-bench runs and the sign-off function checks ran on commit 82d806c.
+sign-off function checks ran on commit 82d806c and again, with the same
+verdict for every mutant, on 4347616, whose bench differs only in printed
+counts and two corrections that change no result on this RTL. The other runs
+are from 4347616, except the bad inputs, each applied to the tree of the
+commit that added its check.
 
 ::
 
@@ -49,7 +53,7 @@ Results
 
    * - check
      - before (8ae1046)
-     - after (82d806c)
+     - after (4347616)
    * - ``make bench``
      - 12 of 12 fail on the latency check
      - 12 of 12 pass
@@ -74,7 +78,7 @@ Results
      - 9.7 s (resets 1.7 s)
    * - simulation reported by sign-off's bench check
      - 15.3 s (mutants-3)
-     - 13.0 s
+     - 13.0 s, and 12.8 s on 4347616
    * - ``make proof-mutant102``
      - pass (ports-1)
      - pass, about 10 s
