@@ -17,6 +17,7 @@ commit that added its check.
   make port-registers
   make port-registers NETLIST=<copy damaged by tests/faults/cdef_ready_from_valid.py>
   make proof-mutant102
+  make netlist-latency NETLIST=build/flow/synth/synth.v
   signoff run signoff/reedmace_lr.toml --only design,bench,coverage,mutants -j 4 --out <run folder>
 
 Cause and fix
@@ -82,6 +83,9 @@ Results
    * - ``make proof-mutant102``
      - pass (ports-1)
      - pass, about 10 s
+   * - workload on the synthesized netlist (``make netlist-latency``)
+     - not run
+     - BENCH PASS with every new check, L = 7 on the RTL and the netlist
 
 Tile start sweeps of the resets run, first CDEF transfer after the write's
 ``pclk`` edge:
@@ -224,9 +228,9 @@ harness did not renumber 102 and 103.
 Open
 ----
 
-* The gate-level simulations, layout and the full sign-off have not run on
-  the port registers, so neither ``gatesim`` nor the netlist benches have
-  seen the new checks.
+* Layout and the full sign-off have not run on the port registers. Of the
+  gate-level runs only the workload on the synthesized netlist has seen the
+  new checks; sign-off's ``gatesim`` has not.
 * The boundary port's rate is unchecked (mutant 29), as is the parameter
   port's.
 * The tile start sweeps rest on crossings.rst for the three cycles that a
