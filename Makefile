@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include flow/gds.mk
 -include scripts/layoutchecks.mk
 -include scripts/netsim.mk
+-include scripts/port_registers.mk
 -include scripts/netbench.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk
@@ -142,7 +143,7 @@ check-floorplan: $(PLACE_STAMP)
 # which later whole runs are held to; --release applies the release bars.
 SIGNOFF_JOBS := 4
 SIGNOFF_OPTIONS ?=
-SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power
+SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power port-registers
 
 signoff: $(RUN_DIR)/6_final.gds
 	status=0; \

@@ -122,11 +122,13 @@ Runs
    * - resets
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
-       while idle (review finding R8), both together, and the sweeps below.
+       while idle (review finding R8), both together, the sweeps below, and
+       the tile start sweeps.
    * - errors
      - ``+test=errors +case=small``
      - Register map, out-of-range geometry, a commit while a tile is in
-       flight, and the four stream errors.
+       flight, a next tile offered behind a request, and the four stream
+       errors.
    * - idle
      - ``+test=idle +case=small``
      - A tile, a 10 us idle stretch with RUN = 0, then a tile again.
@@ -274,6 +276,29 @@ the request must have been applied and not aborted. After each experiment
 STATUS must show no tile in flight and nothing pending, and the abort bits are
 cleared by writing 1.
 
+Tile start sweeps
+~~~~~~~~~~~~~~~~~
+
+A tile's first CDEF transfer may be taken only if the main domain still sees
+``RUN`` set and no commit or bank load pending at that edge. The main domain
+sees a write through two synchronizer stages within three ``clk`` cycles, and
+takes a commit or bank load no sooner than three cycles after that
+(crossings.rst). With the block idle and ``cdef_ready`` high, the last part of
+the resets run writes ``RUN`` = 0, a commit of the other quantizer set, or a
+load of the other value of the swept entry, and offers the short tile's first
+transfer at one ``clk`` edge in each experiment, from 3 periods before to 6
+after the ``pclk`` edge that completes the write. We require:
+
+* The short tile matches the old or the new outcome. With ``RUN`` = 0 it either
+  runs whole or has no transfer until ``RUN`` is set again.
+* A tile that ran with the old outcome started at most three ``clk`` periods
+  after the write.
+* After a commit or bank load, no tile started from three to four periods after
+  the write, where the request is pending for certain.
+
+On the present design the last tile with the old outcome starts 1.06 to
+1.30 ns after the write, and the first with the new one about 40 ns after it.
+
 Errors run
 ~~~~~~~~~~
 
@@ -288,6 +313,11 @@ Errors run
   and STATUS.COMMIT_PENDING read 1, and writes to WIDTH, HEIGHT, QSET and CTRL
   end with PSLVERR and change nothing. The tile must still match the old
   QSET. After it ends the commit is applied and SB_DONE reads 0.
+* A next tile offered without a gap behind a tile in flight, during which
+  ``RUN`` = 0, a commit of the same configuration or a load of a bank line
+  with its own contents is written. The next tile must not start before the
+  tile in flight has ended, and with ``RUN`` = 0 not until ``RUN`` is set
+  again. Its output must match.
 * One tile each with ``cdef_last`` moved from the last transfer to one a third
   of the way in, ``bnd_last`` missing, the Cb word's plane field set to 2, and
   mode 3 on the Cr unit, which is off in ``small``. A fifth tile has all four.
@@ -330,28 +360,103 @@ Concurrent assertions hold in every run.
      - after the first reset has acted
    * - ``apb_pready`` is 1
      - every ``pclk`` edge with presetn high
+   * - the readies and ``wb_valid`` change only within a quarter period after
+       a rising ``clk`` edge, except that they fall while rst_n is low
+     - after the first reset has acted
+   * - ``wb_data`` and the sideband change only within a quarter period after
+       a rising ``clk`` edge
+     - after the first reset has acted
+   * - ``bnd_ready`` is 1 only while a tile is in flight and the tiles
+       started still have boundary transfers to come
+     - rst_n high
+   * - an output completed by a CDEF transfer leaves at the latest L + 3
+       cycles after the last edge at which the CDEF slice can hand that
+       transfer on (see Latency and throughput), so no transfer is dropped
+     - runs that keep ``wb_ready`` high through the tile
 
 A tile is in flight, for these checks, from its first CDEF transfer to its
 last writeback transfer. PSLVERR is checked on every access against the
-expectation that the run states.
+expectation that the run states. The bench drives every input on a falling
+edge of ``clk``, so a ready that followed its own valid through logic would
+change half a period after the rising edge. The quarter period allows for the
+clock-to-output delay of the cell models in the netlist simulations.
+
+Each new port rule was seen to fail on a bad input, applied to a copy of the
+RTL and not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bad input
+     - result
+   * - change only after a rising edge
+     - ``cdef_ready`` also ANDed with ``cdef_valid | !cdef_last`` at the pin
+     - resets run fails 45 times, ``cdef_ready`` changed 0.340 ns after the
+       edge (the workload passes, because the ready is already low whenever
+       ``cdef_last`` stays high without valid)
+   * - ``bnd_ready`` within a tile
+     - the boundary slice admits whenever the port is open
+     - workload and idle fail, first with ``bnd_ready`` high before the
+       first tile starts, then after the tile's last boundary transfer
+   * - no transfer dropped
+     - the port slice never fills its skid entry
+     - idle fails first on output transfer 18, which had not left 13 cycles
+       after its CDEF transfer, and workload on mismatching outputs
+   * - tile start sweeps
+     - the window unit admits a tile's first transfer without
+       ``start_next`` (``lr_window.sv``, ``cdef_first_ok``)
+     - resets fails 4 times: after a commit and after a bank load, tiles
+       started 2.18 to 2.62 ns after the write and ran with the new outcome
+   * - next tile behind a request
+     - the window unit admits transfers beyond the tile's last
+       (``cdef_admit`` without the remaining-transfer terms)
+     - errors fails: the next tile started 100 cycles before the tile in
+       flight ended, behind ``RUN`` = 0 and behind a commit (idle and
+       workload pass)
 
 Latency and throughput
 ----------------------
 
-A counter of ``clk`` rising edges stamps every CDEF transfer. For every output
-whose ``cdef_index`` is not FFFFFF we take the cycles from that CDEF transfer
-to the output's transfer and subtract 3. The result must be 7 for every output
-of every mode. We check this in every run that keeps ``wb_ready`` high through
-the tile, and the workload run prints the value together with the count and
-range per mode. On the present design all 11,328 timed outputs of the workload
-give 7.
+A counter of ``clk`` rising edges stamps every CDEF transfer. An output
+whose ``cdef_index`` is not FFFFFF leaves L + 3 cycles after the window unit
+takes that CDEF transfer from the CDEF port slice, and the pins do not show
+that edge. The bench therefore models the slice as plan.rst describes it:
+
+* It holds at most two transfers and decides its ready a cycle ahead, so
+  transfer n is taken after the edge at which it arrived, after the
+  transfers before it, and at the latest at the edge before transfer n + 2
+  arrived.
+* Within a tile its ready is low only while it is full. Where transfer n + 2
+  was held off by ``cdef_ready``, transfer n was therefore taken exactly at
+  the edge before n + 2 arrived.
+
+Where the two bounds meet (n + 2 arrived two edges after n) or n + 2 was held
+off, the take edge is known, and the output must leave exactly L + 3 cycles
+after it with L = 7 in every mode. ``FIGURE latency`` is the L of these
+outputs. Elsewhere, after a gap in the source or for the last two transfers
+of a tile, the take edge that L = 7 implies must lie within the bounds. We
+check this in every run that keeps ``wb_ready`` high through the tile, and
+the workload run prints L with the count and range per mode.
+
+On the present design the take edge is known for every one of the 11,328
+timed outputs of the workload, and each gives L = 7. Over the twelve runs it
+is known for all but 6 of 226,682 timed outputs, which lie within the bounds
+(2 each in edge32, edge60 and units). Every run prints these counts. 470 of them waited in
+the slice while the window unit paused, by up to 111 cycles, so they left
+later than L + 4 cycles after the pins, as interface.rst allows. Note that
+the check holds the slice to plan.rst. A slice whose ready stayed low for a
+cycle after it stopped being full would still meet interface.rst, but fails
+here, because the take edge that the model infers is then a cycle late.
 
 ``sb_cycles`` is the number of cycles from the first CDEF transfer to the last
 writeback transfer, divided by the superblock count and rounded. ``sb_cycles_max``
 is the longest span between consecutive ``wb_last`` transfers, the first taken
 from the first CDEF transfer. Both come from the workload run, whose inputs are
-never starved and whose output is never stalled. The budget of 1,689 cycles is
-a goal for sign-off, which the bench prints but does not enforce.
+never starved and whose output is never stalled. They count from the first
+CDEF transfer at the pins, a cycle before the window unit takes it, and kept
+their values (1621 and 1763) through the port slices. The budget of 1,689
+cycles is a goal for sign-off, which the bench prints but does not enforce.
 
 Schedule
 ~~~~~~~~
@@ -381,7 +486,7 @@ Figures
 
    * - figure
      - run
-     - value in the bench check of runs/mutants-3.rst
+     - value in the bench check of runs/ports-bench.rst
    * - ``sb_cycles``
      - workload
      - 1621
@@ -396,7 +501,7 @@ Figures
      - 7
    * - ``tile_start_ns``, ``tile_end_ns``
      - workload
-     - 13118, 21934 (a power window without the bank loads)
+     - 13118, 21935 (a power window without the bank loads)
    * - ``idle_start_ns``, ``idle_end_ns``
      - idle
      - 14553, 24553
@@ -413,7 +518,11 @@ the seed of its plusargs to the simulator, else 1. The build lists are the RTL,
 our own simulation models of the SRAM and clock gate from ``sim/``, and the
 bench.
 
-The twelve runs took 13.6 s of CPU together in Verilator, against 10.0 s for
+With the port checks and the tile start sweeps the twelve runs took 9.7 s of
+CPU together in Verilator, against 8.7 s for the bench before them on the
+same RTL, and the harness reported 13.0 s of simulation
+(``runs/ports-bench.rst``). Earlier, the twelve runs took 13.6 s of CPU
+together in Verilator, against 10.0 s for
 the bench before the late boundary rows and the schedule check, both measured
 back to back on a machine loaded by layout runs (``runs/mutants-3.rst``). The
 longest are the stalls and resets runs at about 3 s each. The harness
@@ -472,11 +581,50 @@ Each was seen to fail on a bad input: a broken or swapped chain link, a
 register whose reset path is cut, a changed latency figure, and the
 full-load activity given as the idle one.
 
+Port registers
+--------------
+
+``make port-registers`` (``scripts/port_registers.mk``) checks in a
+gate-level netlist that ``cdef_ready``, ``bnd_ready``, ``prm_ready`` and
+``wb_valid`` come from registers. ``scripts/port_registers.py`` traces the
+fan-in of each port back through combinational cells, whose pin directions
+and functions it reads from the kit's SS Liberty files, and stops at the
+output of a register or macro. Every path must end at a register output or a
+constant. An input port, an undriven net, a latch, a clock gate, a cell
+missing from the libraries or a combinational loop fails the port. The
+script prints the registers of each cone and its depth in gates, and exits 1
+on a failure. ``NETLIST`` names another netlist than the default,
+``build/flow/synth/synth.v``. ``make signoff`` and ``.ci/run`` run it on the
+synthesized netlist.
+
+``test_mode`` and ``scan_en`` are held at 0, as in functional use. An input
+of a cell that cannot change the cell's output under these constants is not
+followed, and pins on one net are toggled together. This drops the
+test-mode bypass of the main reset synchronizer, so the synchronizer's
+output is its second stage, a register. Without the holds the check reaches
+``rst_n`` and ``test_mode`` through that bypass, which interface.rst allows
+in test only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+   * - synthesized netlist of branch ``bench`` (``make synth``)
+     - pass in 11 s. Each port has two registers and is 3 gates deep: its
+       own register (``u_cdef_slice.in_ready``, ``u_bnd_slice.in_ready``,
+       ``u_param.prm_ready``, ``u_output.u_slice.out_valid``) and
+       ``u_main_reset_sync.stage_second``
+   * - the same, damaged by ``tests/faults/cdef_ready_from_valid.py``, which
+       puts the AND gate that drives ``cdef_ready`` on ``cdef_valid`` in
+       place of the slice's ready register
+     - fail: ``input port cdef_valid via _3757_.A``; the other three ports
+       pass
+
 What is not checked
 -------------------
 
 * The values of masked-off samples.
-* That no ready depends combinationally on its own valid.
 * The test ports, beyond the test-mode release of the resets run.
   ``scan_en`` is held at 0 and ``scan_out`` is not looked at.
 * Reserved register bits, and writes to read-only registers, whose response
@@ -488,7 +636,7 @@ What is not checked
   given.
 * The throughput budget, which is a sign-off goal, and the cycles of
   superblocks less than 64 rows high.
-* The rate of the parameter port.
+* The rates of the parameter and boundary ports (mutants 93 and 29).
 * Geometries other than those of the cases and the short tile. The bench
   model covers only one-superblock tiles of a single stripe.
 
@@ -632,10 +780,70 @@ reached every line (1,539 of 1,539) and 749 of 751 branches, now including the
 ``BANK_CUT`` branch of ``lr_apb_main.sv``.
 
 The RTL change of runs/rtl-constants.rst moved the harness's numbering by
-one. The same five mutants survive and are now numbered 11, 93, 102, 103
+one. The same five mutants survived and were numbered 11, 93, 102, 103
 and 110; the mutant that ``make proof-mutant102`` proves equivalent is 103,
 and the head-valid mutant, equivalent as argued below, is 102. The proof
 target keeps its former number.
+
+The port registers of commits efe4663 and 285693c changed the draw. The
+fourth run, on the bench with the port checks above (``runs/ports-bench.rst``),
+caught 28 of 30 and 16 of 20 (bars 26 and 14). Coverage reached every line
+(1,568 of 1,568) and 764 of 766 branches. Six mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 13 (was 11)
+     - line copy, ``inflight`` inverted in ``pending``
+     - not caught, the faster copy is a valid design (above)
+   * - 29
+     - boundary slice, ``port_open`` inverted in bit 2 of its admission
+       (``rtl/reedmace_lr.sv``)
+     - not caught, changes only the boundary port's rate (see below)
+   * - 93
+     - parameter FIFO, ``prm_ready`` after an accepted word
+     - not caught, the port has no rate (above)
+   * - 102
+     - window issue, ``advance`` with ``head_valid`` stuck at 1
+     - equivalent (below)
+   * - 103
+     - window issue, ``next_holds[0]`` with ``staged_valid[0]`` stuck at 1
+     - equivalent, proved by ``make proof-mutant102``, whose number is
+       unchanged
+   * - 105
+     - lane 0, stage 2 clock gate enable with ``!rst_n`` stuck at 1
+       (``rtl/lr_lane.sv``)
+     - equivalent (see below)
+
+The CDEF input mutant with ``done`` never set is no longer drawn. Since
+efe4663 ``done`` also decides the CDEF slice's admission, so the argument
+below no longer holds. Applied by hand it fails the errors run, where the
+next tile behind a request starts 98 cycles before the tile in flight ends,
+and passes every other run.
+
+Mutant 29 sets bit 2 of the boundary slice's admission to 0 whenever the
+port is open, and to the boundary unit's own bit when it is closed. The
+slice only consults bit 2 while it holds a transfer, which happens only in a
+tile, where the port is open. So within a tile the slice takes no transfer
+while two are held or on their way, and a source with no gaps gets two
+transfers in three cycles where the unit would take one a cycle. Nothing
+else changes, and all twelve runs pass with it applied by hand. At the pins
+the mutant looks like the real slice in front of a boundary unit that takes
+two transfers in three cycles. No document gives the boundary unit's rate,
+and interface.rst gives the boundary port none, so a check would pin the
+present unit's intake. We leave it, as the parameter FIFO mutant.
+
+Mutant 105 keeps the stage 2 clock gate of lane 0 open. The only register
+behind it, ``s2_difference``, is read only by the stage 3 register. The stage
+enables come from a shift register in the delay line (``s1_active`` to
+``s6_active``) that never stalls, so stage 3 loads exactly one cycle after
+stage 2 loaded a window, and in that cycle ``s2_difference`` holds the same
+value with or without the mutant. Only the power changes. All twelve runs
+pass with it applied by hand. The harness's proof of such an enable did not
+finish within its minute, so it counts the mutant as a survivor.
 
 Mutant 102 proof
 ~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module reedmace_lr_tb;
   localparam int SB_MAX = 256;
   localparam int HOLD_MAX = 8;
   localparam int SETUP_CYCLES = 36;        // last-row set-up allowed by the schedule check
+  localparam int FILTER_LATENCY = 7;       // L, window register to lane output register
 
   // REGISTER MAP
   localparam logic [11:0] ID_REG         = 12'h000;
@@ -75,6 +76,7 @@ module reedmace_lr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   int   cycle = 0;
+  real  clk_rise_ns = 0.0;
   real  main_release_ns = 0.0;
   real  apb_release_ns = 0.0;
 
@@ -227,8 +229,13 @@ module reedmace_lr_tb;
   int unsigned prm_random = 3;
   int unsigned wb_random = 4;
   int unsigned test_random = 5;
+  int          stream_epoch = 0;           // counts stream restarts
   int          cdef_stamp [0:CDEF_MAX-1];
   int          cdef_stamp_tile [0:CDEF_MAX-1];
+  int          cdef_stamp_epoch [0:CDEF_MAX-1];
+  int          cdef_later [0:CDEF_MAX-1];  // edge of the transfer two places on, or NEVER
+  bit          cdef_later_held [0:CDEF_MAX-1]; // and that transfer was held off by cdef_ready
+  bit          cdef_waiting = 1'b0;         // cdef_valid seen without cdef_ready
 
   // OUTPUT CHECK STATE
   bit  dual = 1'b0;                       // compare against wb_mem and wb_alt
@@ -241,6 +248,12 @@ module reedmace_lr_tb;
   int  latency_count [4];
   int  latency_low [4];
   int  latency_high [4];
+  int  latency_held = 0;                   // timed outputs whose transfer waited in the CDEF slice
+  int  latency_wait_max = 0;
+  int  latency_bounded = 0;                // outputs only bounded by the slice's rules
+  int  take_source = -1;                   // last timed CDEF transfer of the tile, and its take edge
+  int  take_edge = 0;
+  int  late_output = -1;
   int  output_mismatches = 0;
   int  tile_first_cycle = 0;
   int  tile_last_cycle = 0;
@@ -303,6 +316,10 @@ module reedmace_lr_tb;
   endfunction
 
   task automatic finish_bench();
+    if (latency_count[0] + latency_count[1] + latency_count[2] + latency_count[3] + latency_bounded > 0) begin
+      $display("latency: %0d outputs timed exactly, %0d within the CDEF slice's bounds",
+               latency_count[0] + latency_count[1] + latency_count[2] + latency_count[3], latency_bounded);
+    end
     finished = 1'b1;
     if (errors > shown) $display("%0d more errors not shown", errors - shown);
     if (errors == 0) $display("BENCH PASS");
@@ -353,6 +370,7 @@ module reedmace_lr_tb;
 
   always @(posedge clk) begin
     int position;
+    if (rst_n && cdef_valid && cdef_ready !== 1'b1) cdef_waiting = 1'b1;
     if (rst_n && cdef_valid && cdef_ready) begin
       position = cdef_sent % cdef_count;
       if (position == 0) begin
@@ -364,6 +382,13 @@ module reedmace_lr_tb;
       end
       cdef_stamp[position] = cycle;
       cdef_stamp_tile[position] = tiles_started;
+      cdef_stamp_epoch[position] = stream_epoch;
+      cdef_later[position] = NEVER;
+      if (cdef_sent >= 2) begin
+        cdef_later[(cdef_sent - 2) % cdef_count] = cycle;
+        cdef_later_held[(cdef_sent - 2) % cdef_count] = cdef_waiting && position >= 2;
+      end
+      cdef_waiting = 1'b0;
       cdef_sent++;
     end
   end
@@ -486,6 +511,9 @@ module reedmace_lr_tb;
     int          position;
     int          mode;
     int          latency;
+    int          take;
+    int          first_take;
+    int          last_take;
     logic [79:0] expected;
     logic [23:0] source;
 
@@ -523,21 +551,47 @@ module reedmace_lr_tb;
     end
 
     // LATENCY
+    // The CDEF slice holds at most two transfers and decides its ready a cycle ahead, so the window unit takes
+    // transfer n at an edge from the one after n arrived, and after the transfers before it, to the one before
+    // n + 2 arrived. Within a tile the ready is low only while the slice is full, so where n + 2 was held off
+    // the slice handed n on at the edge before n + 2 arrived. The output leaves L + 3 cycles after that take.
     source = expected[71:48];
     mode = int'(expected[79:78]);
     if (check_latency && !dual && source != NO_INDEX) begin
-      if (cdef_stamp_tile[source] != tiles_done + 1) begin
+      if (cdef_stamp_tile[source] != tiles_done + 1 || cdef_stamp_epoch[source] != stream_epoch) begin
         note_error($sformatf("output transfer %0d left before CDEF transfer %0d that completes its window",
                              position, source));
       end else begin
-        latency = cycle - cdef_stamp[source] - 3;
-        if (latency_value < 0) latency_value = latency;
-        latency_count[mode]++;
-        if (latency < latency_low[mode]) latency_low[mode] = latency;
-        if (latency > latency_high[mode]) latency_high[mode] = latency;
-        if (latency != latency_value || latency != 7) begin
-          note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d, so L = %0d (first L seen %0d, required 7)",
-                               position, mode, latency + 3, source, latency, latency_value));
+        take = cycle - FILTER_LATENCY - 3;
+        first_take = cdef_stamp[source] + 1;
+        if (take_source >= 0 && int'(source) > take_source && take_edge + int'(source) - take_source > first_take)
+          first_take = take_edge + int'(source) - take_source;
+        last_take = (cdef_later[source] == NEVER) ? NEVER : cdef_later[source] - 1;
+        if (last_take < first_take) begin
+          note_error($sformatf("CDEF transfer %0d arrived %0d cycles after transfer %0d, before the slice can have handed on the one before it",
+                               int'(source) + 2, cdef_later[source] - cdef_stamp[source], source));
+        end else if (last_take == first_take || (last_take != NEVER && cdef_later_held[source])) begin
+          latency = cycle - last_take - 3;
+          if (latency_value < 0) latency_value = latency;
+          latency_count[mode]++;
+          if (last_take > cdef_stamp[source] + 1) latency_held++;
+          if (last_take - cdef_stamp[source] - 1 > latency_wait_max) latency_wait_max = last_take - cdef_stamp[source] - 1;
+          if (latency < latency_low[mode]) latency_low[mode] = latency;
+          if (latency > latency_high[mode]) latency_high[mode] = latency;
+          if (latency != latency_value || latency != FILTER_LATENCY) begin
+            note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d, which the slice handed on after %0d, so L = %0d (first L seen %0d, required %0d)",
+                                 position, mode, cycle - cdef_stamp[source], source, last_take - cdef_stamp[source],
+                                 latency, latency_value, FILTER_LATENCY));
+          end
+          take_source = int'(source);
+          take_edge = last_take;
+        end else if (take < first_take || take > last_take) begin
+          note_error($sformatf("output transfer %0d (mode %0d) left %0d cycles after CDEF transfer %0d: with L = %0d the window unit took it %0d cycles after the pins, but the slice hands it on from %0d to %0d cycles after",
+                               position, mode, cycle - cdef_stamp[source], source, FILTER_LATENCY,
+                               take - cdef_stamp[source], first_take - cdef_stamp[source],
+                               last_take - cdef_stamp[source]));
+        end else begin
+          latency_bounded++;
         end
       end
     end
@@ -552,6 +606,7 @@ module reedmace_lr_tb;
     wb_seen++;
     if (wb_seen % wb_count == 0) begin
       tiles_done++;
+      take_source = -1;
       tile_last_cycle = cycle;
       tile_last_ns = $realtime;
       sb_done_expected += sb_count;
@@ -562,6 +617,22 @@ module reedmace_lr_tb;
     if (rst_n && wb_valid === 1'b1 && wb_ready) check_output();
   end
 
+  // A transfer that the slice took is never dropped: the output it completes leaves by L + 3 cycles after the
+  // last edge at which the slice can hand it on.
+  always @(posedge clk) begin
+    logic [23:0] source;
+    if (rst_n && check_latency && !dual && wb_seen < wb_expected && wb_seen != late_output) begin
+      source = wb_mem[wb_seen % wb_count][71:48];
+      if (source != NO_INDEX && cdef_stamp_tile[source] == tiles_done + 1 && cdef_stamp_epoch[source] == stream_epoch
+          && cdef_later[source] != NEVER && cycle > cdef_later[source] - 1 + FILTER_LATENCY + 3) begin
+        note_error($sformatf("output transfer %0d has not left %0d cycles after CDEF transfer %0d that completes its window, which the slice must have handed on %0d cycles after the pins",
+                             wb_seen % wb_count, cycle - cdef_stamp[source], source,
+                             cdef_later[source] - 1 - cdef_stamp[source]));
+        late_output = wb_seen;
+      end
+    end
+  end
+
   // INTERFACE RULES
   always @(negedge clk) begin
     in_flight = tiles_started > tiles_done;
@@ -570,6 +641,36 @@ module reedmace_lr_tb;
     check_closed = checks_armed && !run_set && ($realtime - run_off_ns > 60.0) && !in_flight
                    && cycle - last_busy_cycle > 1;
     check_ready_closed = check_closed && cycle - last_busy_cycle > 16;
+  end
+
+  // The readies, wb_valid and the writeback outputs come from registers, so they change only just after a rising
+  // edge of clk. The readies and wb_valid also fall with rst_n.
+  function automatic void check_port_change(input string name, input bit falls_with_reset, input logic value);
+    if (!checks_armed || finished) return;
+    if (falls_with_reset && rst_n === 1'b0 && value === 1'b0) return;
+    if (clk !== 1'b1 || $realtime - clk_rise_ns > period_ns / 4.0) begin
+      note_error($sformatf("%s changed to %b %0.3f ns after the last rising edge of clk", name, value,
+                           $realtime - clk_rise_ns));
+    end
+  endfunction
+
+  always @(cdef_ready) check_port_change("cdef_ready", 1'b1, cdef_ready);
+  always @(bnd_ready) check_port_change("bnd_ready", 1'b1, bnd_ready);
+  always @(prm_ready) check_port_change("prm_ready", 1'b1, prm_ready);
+  always @(wb_valid) check_port_change("wb_valid", 1'b1, wb_valid);
+  always @(wb_data or wb_mask or wb_plane or wb_eol or wb_last) check_port_change("wb_data or its sideband", 1'b0, 1'b0);
+
+  // bnd_ready is high only while a tile is in flight and while a started tile still has boundary transfers.
+  always @(negedge clk) begin
+    if (checks_armed && rst_n === 1'b1 && bnd_ready === 1'b1) begin
+      if (tiles_started <= tiles_done) begin
+        note_error($sformatf("bnd_ready is high with no tile in flight (%0d tiles started, %0d done)", tiles_started,
+                             tiles_done));
+      end else if (bnd_sent >= tiles_started * bnd_count) begin
+        note_error($sformatf("bnd_ready is high after all %0d boundary transfers of the %0d tiles started",
+                             bnd_sent, tiles_started));
+      end
+    end
   end
 
   // Ports close as soon as rst_n falls, through the synchronizer's asynchronous
@@ -874,6 +975,10 @@ module reedmace_lr_tb;
     tiles_posted = 0;
     tiles_started = 0;
     tiles_done = 0;
+    stream_epoch++;
+    cdef_waiting = 1'b0;
+    take_source = -1;
+    late_output = -1;
   endtask
 
   task automatic main_reset_starts();
@@ -951,7 +1056,10 @@ module reedmace_lr_tb;
     if (main_reset_ns < 40.0) main_reset_ns = 40.0;
     forget_staged(1'b1);
     /*verilator unroll_disable*/
-    for (int position = 0; position < CDEF_MAX; position++) cdef_stamp_tile[position] = 0;
+    for (int position = 0; position < CDEF_MAX; position++) begin
+      cdef_stamp_tile[position] = 0;
+      cdef_stamp_epoch[position] = -1;
+    end
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
       /*verilator unroll_disable*/
@@ -1709,6 +1817,8 @@ module reedmace_lr_tb;
         note_error($sformatf("no output of mode %0d was timed", mode));
       end
     end
+    $display("latency: %0d of the outputs timed exactly waited in the CDEF slice, up to %0d cycles", latency_held,
+             latency_wait_max);
     lanes = $bits(wb_mask);
     $display("FIGURE sb_cycles %0d", (tile_last_cycle - tile_first_cycle + sb_count / 2) / sb_count);
     $display("FIGURE sb_cycles_max %0d", sb_longest);
@@ -1981,6 +2091,38 @@ module reedmace_lr_tb;
     expect_register(SB_DONE_REG, 32'hFFFF, 32'h0, {what, ": SB_DONE after the commit"});
   endtask
 
+  // The next tile's data follow a tile in flight without a gap, while RUN = 0 (kind 0), a commit of the same
+  // configuration (kind 1) or a load of a bank line with its own contents (kind 2) is written during that tile. The
+  // next tile must not start before the tile in flight has ended, and with RUN = 0 not at all.
+  task automatic next_tile_behind_request(input int kind);
+    string what;
+    int    ended;
+    what = (kind == 0) ? "RUN = 0" : ((kind == 1) ? "commit" : "bank load");
+    post_tile();
+    wait_outputs(wb_seen + wb_count / 4, {"tile before a ", what});
+    if (kind == 0) write_run(1'b0);
+    else if (kind == 1) apb_write(CTRL_REG, COMMIT | RUN, 1'b0);
+    else bank_load(bank_mem[0]);
+    post_tile();
+    wait_tiles(tiles_posted - 1, {"tile with a ", what, " behind it"});
+    ended = tile_last_cycle;
+    if (kind == 1) note_commit();
+    if (kind == 0) begin
+      repeat (300) @(posedge clk);
+      if (tiles_started != tiles_posted - 1) note_error("the next tile started with RUN = 0");
+      poll_register(STATUS_REG, ACTIVE | TILE_BUSY, 32'h0, 10, "STATUS.ACTIVE after RUN = 0");
+      write_run(1'b1);
+    end
+    wait_tiles(tiles_posted, {"tile behind a ", what});
+    if (tile_first_cycle <= ended) begin
+      note_error($sformatf("the tile behind a %s started %0d cycles before the tile in flight ended", what,
+                           ended - tile_first_cycle));
+    end
+    if (kind == 1) poll_register(CTRL_REG, COMMIT, 32'h0, 10, "commit behind a tile");
+    if (kind == 2) bank_settle();
+    check_after_tile(ACTIVE, case_errors, {"after the tile behind a ", what});
+  endtask
+
   task automatic test_errors();
     int widths [6];
     int heights [6];
@@ -2030,6 +2172,8 @@ module reedmace_lr_tb;
     expect_register(SB_DONE_REG, 32'hFFFF, 32'h0, "SB_DONE after the delayed commit");
     apb_write(QSET_REG, 32'(tile_qset), 1'b0);
     commit_config(1'b1);
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) next_tile_behind_request(kind);
 
     // stream errors, one at a time and together
     off_unit = 1'b0;
@@ -2424,7 +2568,116 @@ module reedmace_lr_tb;
         end
       end
     end
+    tile_start_sweeps();
     test_mode_bypass();
+  endtask
+
+  // TILE START
+  // A tile's first CDEF transfer may come only while the main domain still sees RUN set and nothing pending at that
+  // edge. It sees a write within three clk cycles, through two synchronizer stages, and takes a request no sooner
+  // than three cycles after that, so a first transfer is refused from three to four cycles after the write and,
+  // for RUN = 0, from three cycles on. It is offered from 3 periods before to 6 after the pclk edge that completes
+  // the write. Kind 0 writes RUN = 0, kind 1 commits the other quantizer set and kind 2 loads the other value of
+  // the swept entry.
+  task automatic start_experiment(input int kind, input int step);
+    string what;
+    real   written_ns;
+    real   first_ns;
+    int    old_state;
+    int    target;
+    int    outcome;
+    int    started;
+    int    sent;
+    what = (kind == 0) ? "RUN = 0" : ((kind == 1) ? "commit" : "bank load");
+    old_state = (kind == 1) ? committed_index : short_state;
+    target = 1 - old_state;
+    if (kind == 1) apb_write(QSET_REG, 32'(short_qset[target]), 1'b0);
+    if (kind == 2) stage_bank_line({3'b0, 4'hF, 8'(64 * short_qset[0] + short_class), short_value[target]});
+    repeat (4) @(posedge pclk);
+    started = tiles_started;
+    sent = cdef_sent;
+
+    // The write ends at the fourth pclk edge after this one.
+    @(posedge pclk);
+    fork
+      begin
+        if (kind == 0) apb_write(CTRL_REG, 32'h0, 1'b0);
+        else if (kind == 1) apb_write(CTRL_REG, COMMIT | RUN, 1'b0);
+        else apb_write(BANK_CTRL_REG, 32'h1, 1'b0);
+        written_ns = apb_end_ns;
+      end
+      begin
+        #(20.0 + (step - 1) * period_ns);
+        post_tile();
+      end
+    join
+
+    if (kind == 0) begin
+      repeat (300) @(posedge clk);
+      outcome = (tiles_started != started) ? 1 : 0;
+      first_ns = tile_first_ns - written_ns;
+      if (outcome == 0 && cdef_sent != sent) note_error($sformatf("%s, step %0d: a CDEF transfer but no tile", what, step));
+      if (outcome == 1) wait_tiles(tiles_posted, {what, " short tile"});
+      poll_register(STATUS_REG, ACTIVE | TILE_BUSY, 32'h0, 10, {what, ": STATUS.ACTIVE"});
+      write_run(1'b1);
+      if (outcome == 0) wait_tiles(tiles_posted, {what, " short tile after RUN = 1"});
+      if (!dual_main_ok) note_error($sformatf("%s, step %0d: the short tile does not match", what, step));
+    end else begin
+      wait_tiles(tiles_posted, {what, " short tile"});
+      first_ns = tile_first_ns - written_ns;
+      outcome = dual_main_ok ? 0 : (dual_alt_ok ? 1 : -1);
+      if (kind == 1) begin
+        poll_register(CTRL_REG, COMMIT, 32'h0, 10, {what, ": CTRL.COMMIT"});
+        note_commit();
+        committed_index = target;
+      end else begin
+        poll_register(BANK_CTRL_REG, 32'h1, 32'h0, 10, {what, ": BANK_CTRL.START"});
+        short_state = target;
+      end
+      if (outcome < 0) begin
+        note_error($sformatf("%s, step %0d: the short tile matches neither the old nor the new outcome", what, step));
+      end
+    end
+
+    if (kind == 0 && outcome == 0) $display("%s, step %0d: no CDEF transfer until RUN = 1", what, step);
+    else $display("%s, step %0d: first CDEF transfer %0.2f ns after the write, outcome %0d of old %0d", what, step,
+                  first_ns, outcome, (kind == 0) ? 1 : old_state);
+    if (outcome == ((kind == 0) ? 1 : old_state) && first_ns > 3.0 * period_ns + 0.001) begin
+      note_error($sformatf("%s, step %0d: the tile started %0.2f ns after the write, later than three clk cycles",
+                           what, step, first_ns));
+    end
+    if (kind != 0 && first_ns > 3.0 * period_ns + 0.001 && first_ns < 4.0 * period_ns + 0.001) begin
+      note_error($sformatf("%s, step %0d: the tile started %0.2f ns after the write, while the request was pending",
+                           what, step, first_ns));
+    end
+  endtask
+
+  task automatic tile_start_sweeps();
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 1) begin
+        set_swept_entry(short_value[short_state]);
+        fill_short_expectation(1'b0, short_qset[0]);
+        fill_short_expectation(1'b1, short_qset[1]);
+      end else begin
+        write_config(tile_width, tile_height, short_qset[0]);
+        commit_config(1'b1);
+        committed_index = 0;
+        set_swept_entry(short_value[0]);
+        fill_short_expectation(1'b0, short_qset[0]);
+        set_swept_entry(short_value[1]);
+        fill_short_expectation(1'b1, short_qset[0]);
+        if (kind == 0) begin
+          /*verilator unroll_disable*/
+          for (int index = 0; index < wb_count; index++) begin
+            if (short_state == 1) wb_mem[index] = wb_alt[index];
+            else wb_alt[index] = wb_mem[index];
+          end
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int step = -3; step <= 6; step++) start_experiment(kind, step);
+    end
   endtask
 
   // TEST MODE
@@ -2484,7 +2737,10 @@ module reedmace_lr_tb;
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0) clk = ~clk;
+        if (clk) clk_rise_ns = $realtime;
+      end
       begin
         #(pclk_offset_ns);
         forever #(5.0) pclk = ~pclk;
