@@ -28,7 +28,10 @@ Flow: setup +6.7 ps and hold +10.1 ps at the end, router markers 0. Core
 before scan.
 
 Sign-off's slack check passed (63 of 63): setup WNS +4.0 ps at SS (an SRAM
-read into ``u_luma_rows``), hold +4.1 ps at FF.
+read into ``u_luma_rows``), hold +4.1 ps at FF. Its clock check passed
+(24 of 24): the 361 port registers on ``clk`` are clocked within 11.3 ps of
+the mean arrival (bound 34 ps), the worst ``u_param.prm_ready`` 11.3 ps late
+at SS and a boundary slice register 11.0 ps late at FF.
 
 Worst setup slack of paths that start or end at each interface's ports,
 ``func`` mode, from sign-off's timing tables (sta.tsv):
