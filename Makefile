@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include flow/gds.mk
 -include scripts/layoutchecks.mk
 -include scripts/netsim.mk
+-include scripts/port_registers.mk
 -include scripts/netbench.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk
@@ -32,7 +33,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc co
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
 
-FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := flow/settings.tcl flow/setup.tcl tools/layout.tcl flow/floorplan.tcl flow/port_regions.tcl flow/scan_swap.tcl
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(RUN_DIR)/floorplan.$(FLOORPLAN_HASH)
 
@@ -145,7 +146,7 @@ check-floorplan: $(PLACE_STAMP)
 # which later whole runs are held to; --release applies the release bars.
 SIGNOFF_JOBS := 4
 SIGNOFF_OPTIONS ?=
-SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power
+SIGNOFF_SCRIPTS := layout-checks scan-shift reset-four-state netlist-latency idle-power port-registers
 
 signoff: $(RUN_DIR)/6_final.gds
 	status=0; mkdir -p build; \
