@@ -4,6 +4,7 @@ layout_effort high
 read_db $run_dir/3_2_place.odb
 keep_port_buffers
 read_sdc constraints/func.sdc
+aim_port_inputs
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -22,6 +23,7 @@ assign_ndr -ndr clock_spacing -all_clocks
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+aim_port_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

@@ -4,6 +4,7 @@ read_db $run_dir/5_2_route.odb
 keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+aim_port_inputs
 set_propagated_clock [all_clocks]
 set_parasitics
 

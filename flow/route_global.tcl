@@ -7,6 +7,7 @@ read_db $run_dir/4_cts.odb
 keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+aim_port_inputs
 set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -35,6 +35,10 @@ set sram_groups {
 # PINS
 # Width of the strips that hold the stream ports' register slices
 set port_strip 21.6
+# Setup slack that the flow aims for on the paths from the stream and
+# parameter inputs, beyond their budgets, in ps (10% of the period)
+set port_aim 68
+set port_aim_inputs {cdef_* bnd_* prm_* wb_ready}
 
 set pin_sides {
   left   {cdef_* bnd_*}

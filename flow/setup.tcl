@@ -38,6 +38,20 @@ proc write_stage {name} {
   write_def $run_dir/$name.def
 }
 
+# The paths from the stream and parameter inputs are timed port_aim short of
+# the period, so that setup repair works for that slack on them and hold
+# repair, which breaks no setup check, leaves it in hand. Stages up to the
+# routed repair call this after the SDC; the final stage's report times the
+# SDC alone. The outputs already have more than the aim.
+proc aim_port_inputs {} {
+  global port_aim port_aim_inputs
+  set period [get_property [get_clocks clk] period]
+  set inputs [get_ports $port_aim_inputs -filter "direction == input"]
+  # Ending at registers leaves out the unused parameter bits, which would
+  # be ends of their own.
+  set_max_delay [expr {$period - $port_aim}] -from $inputs -to [all_registers]
+}
+
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
