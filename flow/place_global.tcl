@@ -2,7 +2,6 @@ source flow/setup.tcl
 read_db $run_dir/2_floorplan.odb
 keep_port_buffers
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_parasitics
 
 # GLOBAL PLACEMENT
