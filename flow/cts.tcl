@@ -4,7 +4,6 @@ layout_effort high
 read_db $run_dir/3_2_place.odb
 keep_port_buffers
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,7 +22,6 @@ assign_ndr -ndr clock_spacing -all_clocks
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -40,6 +38,7 @@ repair_design_rules
 repair_timing -setup -skip_gate_cloning
 source flow/sram_clocks.tcl
 adopt_clock_tree $clock_skew
+aim_port_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

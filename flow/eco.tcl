@@ -4,7 +4,6 @@ read_db $run_dir/5_2_route.odb
 keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_propagated_clock [all_clocks]
 set_parasitics
 
@@ -14,6 +13,7 @@ set_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
+aim_port_inputs
 repair_routed $eco_setup_margin $hold_margin
 route_cleanup
 check_antennas

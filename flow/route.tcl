@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_db $run_dir/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_propagated_clock [all_clocks]
 set_parasitics
 

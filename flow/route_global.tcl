@@ -7,7 +7,6 @@ read_db $run_dir/4_cts.odb
 keep_port_buffers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-aim_port_inputs
 set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -42,6 +41,7 @@ keep_register_sinks
 estimate_parasitics -global_routing
 repair_design_rules
 repair_timing -setup -skip_gate_cloning
+aim_port_inputs
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -39,11 +39,11 @@ proc write_stage {name} {
 }
 
 # The paths from the stream and parameter inputs are timed port_aim short of
-# the period, so that setup repair works for that slack on them and hold
-# repair, which breaks no setup check, leaves it in hand. The stages from the
-# clock tree to the routed repair, where hold cells go in, call this after
-# the SDC; placement and the final stage's report time the SDC alone. The
-# outputs already have more than the aim.
+# the period for hold repair, which breaks no setup check, so that it leaves
+# that slack in hand on them, and for the routed repair, which also works for
+# it. It is set just before these repairs: the clock tree, its edits and the
+# setup repairs before them time the SDC alone, as does the final report.
+# The outputs already have more than the aim.
 proc aim_port_inputs {} {
   global port_aim port_aim_inputs
   set period [get_property [get_clocks clk] period]
