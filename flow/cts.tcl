@@ -38,6 +38,7 @@ repair_design_rules
 repair_timing -setup -skip_gate_cloning
 source flow/sram_clocks.tcl
 adopt_clock_tree $clock_skew
+aim_port_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

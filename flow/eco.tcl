@@ -13,6 +13,7 @@ set_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
+aim_port_inputs
 repair_routed $eco_setup_margin $hold_margin
 route_cleanup
 check_antennas

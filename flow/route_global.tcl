@@ -41,6 +41,7 @@ keep_register_sinks
 estimate_parasitics -global_routing
 repair_design_rules
 repair_timing -setup -skip_gate_cloning
+aim_port_inputs
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

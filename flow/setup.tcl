@@ -38,6 +38,21 @@ proc write_stage {name} {
   write_def $run_dir/$name.def
 }
 
+# The paths from the stream and parameter inputs are timed port_aim short of
+# the period for hold repair, which breaks no setup check, so that it leaves
+# that slack in hand on them, and for the routed repair, which also works for
+# it. It is set just before these repairs: the clock tree, its edits and the
+# setup repairs before them time the SDC alone, as does the final report.
+# The outputs already have more than the aim.
+proc aim_port_inputs {} {
+  global port_aim port_aim_inputs
+  set period [get_property [get_clocks clk] period]
+  set inputs [get_ports $port_aim_inputs -filter "direction == input"]
+  # Ending at registers leaves out the unused parameter bits, which would
+  # be ends of their own.
+  set_max_delay [expr {$period - $port_aim}] -from $inputs -to [all_registers]
+}
+
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
