@@ -14,13 +14,14 @@ include flow/gds.mk
 -include scripts/layoutchecks.mk
 -include scripts/netsim.mk
 -include scripts/port_registers.mk
+-include scripts/port_timing.mk
 -include scripts/netbench.mk
 -include scripts/flowgate.mk
 -include tools/equiv.mk
 -include scripts/views.mk
 -include formal/formal.mk
 
-.PHONY: synth floorplan place cts route-global route eco final layout picture early check-floorplan signoff
+.PHONY: synth floorplan place cts route-global route eco final layout picture early check-floorplan signoff port-slack
 
 # CONTENT STAMPS
 # A stage runs again only when the contents of its inputs or of the stage
@@ -157,4 +158,17 @@ signoff: $(RUN_DIR)/6_final.gds
 	wait $$views || { status=1; tail -n 20 build/signoff_views.log; echo "signoff views: FAIL"; }; \
 	grep -e "^PASS" -e "^FAIL" build/signoff_views.log; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory port-slack || status=1; \
 	exit $$status
+
+# PORT SLACK
+# The worst setup and hold slack of each interface's port paths, per mode and
+# corner, from the timing tables of the last sign-off run; it fails when a
+# setup slack at SS is under the aim of 10% of the period.
+PORT_AIM := 68
+SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+
+port-slack:
+	mkdir -p build
+	python3 scripts/port_slack.py $(SIGNOFF_TIMING) --aim $(PORT_AIM) > build/port_slack.txt; \
+	status=$$?; cat build/port_slack.txt; exit $$status
