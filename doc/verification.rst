@@ -604,8 +604,9 @@ error if a name is gone, so a new layout may need them renamed.
        constraints/func.sdc, so stage 7 uses 275 ps of the period
    * - ``register-fanout``
      - ``copy_loads_merged``
-     - the loads of a layout copy of ``s4_coeff[88]`` moved onto its
-       source register's net in the DEF (35 sinks)
+     - the loads of the first layout copy of lane 0's ``s4_coeff[25]``, a
+       register at the 32-sink limit, moved onto its source register's net
+       in the DEF (44 sinks on the layout of ports-flow-2c)
    * - ``slvt-share``
      - ``filter_slvt``
      - every RVT and LVT cell of ``u_filter`` swapped to SLVT in the DEF
@@ -627,8 +628,10 @@ error if a name is gone, so a new layout may need them renamed.
        tracer still passes and the shift simulation fails chain 3.
    * - ``reset-four-state``
      - ``reset_pin_open``
-     - the main-reset input of the gate before ``wb_last``'s register left
-       open in the netlist, so ``wb_last`` stays unknown
+     - the main-reset input of the gate nearest the writeback slice's
+       ``wb_last`` flag register left open in the netlist; on the layout of
+       ports-flow-2c that gate also feeds the ``wb_eol`` flag, so both stay
+       unknown
    * - ``netlist-latency``
      - ``latency_figure``
      - the netlist run's ``FIGURE latency`` changed from 7 to 8 in its log.

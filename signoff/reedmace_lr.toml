@@ -196,7 +196,7 @@ needs = ["build/flow/run/6_final.v"]
 name = "reset_pin_open"
 build = "python3 tests/faults/reset_pin_open.py build/flow/run/6_final.v"
 command = "make reset-four-state"
-says = "RESET FOUR-STATE FAIL: 1 outputs unknown"
+says = "RESET FOUR-STATE FAIL: 2 outputs unknown"
 release = true
 needs = ["build/flow/run/6_final.v"]
 

@@ -3,11 +3,17 @@ import re
 import sys
 
 path = sys.argv[1]
-source = r"u_filter.u_coeff_select.g_lane\[1\].s4_coeff\[88\]$_DFF_P_"
-copy = source + "_copy2"
+source = r"u_filter.u_coeff_select.g_lane\[0\].s4_coeff\[25\]$_DFF_P_"
 
 with open(path) as file:
     text = file.read()
+
+# The first copy of the source that the layout holds (the copy numbers follow
+# the layout)
+found = re.search(r"\( (" + re.escape(source) + r"_copy\d+) QN \)", text)
+if not found:
+    sys.exit(f"{source} has no copy in {path}")
+copy = found.group(1)
 
 # PIN LISTS
 statement = re.compile(r"    - \S+((?:\s+\( [^()]+ \))+)")

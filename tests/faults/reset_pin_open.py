@@ -1,4 +1,4 @@
-# Leaves the reset input of the gate in front of the wb_last register open in a netlist
+# Leaves the reset input of the gate nearest the wb_last register open in a netlist
 import os
 import re
 import sys
@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, "scripts")
 import netlist  # noqa: E402
 
-REGISTER = "u_output.wb_last$_DFFE_PP_"
+REGISTER = "u_output.u_slice.g_flags.flags[1]$_DFFE_PP_"
 TREE = "rst_tree_main_"
 BUFFERS = ("BUF", "HB", "INV", "CKINV")
 
@@ -39,11 +39,35 @@ def from_tree(net):
 
 
 # GATE AND PIN
-gate_cell, gate, pins = drivers[registers[REGISTER]["D"][0]]
-reset_pins = [pin for pin, bits in pins.items() if pin != "Y" and len(bits) == 1 and from_tree(bits[0])]
-if len(reset_pins) != 1:
-    sys.exit(f"reset_pin_open: {gate} has {len(reset_pins)} inputs from the reset tree, expected 1")
-reset_pin = reset_pins[0]
+# The gate nearest the register's D input, in its cone of logic and not
+# behind another register, with exactly one input from the reset tree
+def reset_inputs(pins):
+    return [pin for pin, bits in pins.items() if pin not in ("Y", "QN") and len(bits) == 1 and from_tree(bits[0])]
+
+
+front = [registers[REGISTER]["D"][0]]
+seen = set(front)
+found = None
+for _ in range(8):
+    for net in front:
+        if net in drivers and "QN" not in drivers[net][2] and len(reset_inputs(drivers[net][2])) == 1:
+            found = drivers[net]
+            break
+    if found:
+        break
+    following = []
+    for net in front:
+        if net not in drivers or "QN" in drivers[net][2]:
+            continue
+        for pin, bits in drivers[net][2].items():
+            if pin != "Y" and len(bits) == 1 and bits[0] not in seen:
+                seen.add(bits[0])
+                following.append(bits[0])
+    front = following
+if found is None:
+    sys.exit(f"reset_pin_open: no gate with one input from the reset tree in front of {REGISTER}")
+gate_cell, gate, pins = found
+reset_pin = reset_inputs(pins)[0]
 
 # EDIT
 with open(path) as handle:
@@ -58,4 +82,4 @@ if count != 1:
 with open(path + ".fault", "w") as handle:
     handle.write(text)
 os.replace(path + ".fault", path)
-print(f"reset_pin_open: {gate_cell} {gate} drives {REGISTER}, its pin {reset_pin} left open in {path}")
+print(f"reset_pin_open: {gate_cell} {gate} feeds {REGISTER}, its pin {reset_pin} left open in {path}")
