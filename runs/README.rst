@@ -11,7 +11,7 @@ register every stream port at its pins, because every worst setup path of
 signoff-4 starts at ``cdef_valid`` (ports-1.rst). Any later change needs a
 reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the main figures of run signoff-4, written by ``make
+``signoff.csv`` holds the main figures of run signoff-5, written by ``make
 signoff SIGNOFF_OPTIONS=--record`` (``signoff run ... -j 4 --record``);
 sign-off's record check holds later whole runs to it.
 
@@ -277,3 +277,36 @@ DRC the router's markers at the end. Area is the die.
      - 
      - 
      - ports-bench.rst
+   * - ports-flow-1, the registered ports through the flow, slices in regions at their pins
+     - 6bed8f5
+     - final; sign-off ``--only slack,clocks``
+     - +4.0 (sign-off's)
+     - 0
+     - 
+     - +4.1 (sign-off's, at FF)
+     - 
+     - 0
+     - 334.692 x 211.680
+     - ports-flow-1.rst
+   * - ports-flow-2c, the flow's port aim just before hold repair and the routed repair
+     - 63e69aa
+     - final
+     - +2.1 (flow, with the port aim)
+     - 0
+     - 
+     - +9.8
+     - 
+     - 0
+     - 334.692 x 211.680
+     - ports-flow-2.rst
+   * - signoff-5, whole sign-off run on the layout of ports-flow-2c
+     - 0ae3ab3
+     - whole sign-off run, ``--record``
+     - +2.6
+     - 0
+     - 
+     - +6.8 (at FF; +17.7 at SS)
+     - 
+     - 0
+     - 334.692 x 211.680
+     - signoff-5.rst

@@ -1,5 +1,5 @@
 ports-flow-2: the port aim in the flow
-=====================================
+======================================
 
 Layout trials that follow ports-flow-1, whose port paths stood at +15.6
 (``cdef_``), +30.5 (``bnd_``), +22.1 (``prm_``) and +18.4 ps (``wb_ready``)
