@@ -9,21 +9,45 @@ its clocks at its north edge. It is hardened flat in ASAP7 at 680 ps
 instances. Each must carry 2.0 Gsample/s for 8K at 120 frames per second,
 and an instance filters up to 5.3 Gsample/s (doc/plan.rst).
 
-This note covers release 1.1 (route-5, signed off by run signoff-4). The
-layout is that of run route-5 (runs/route-5.rst), built from the RTL of
-commit 154b362, and run signoff-4 (runs/signoff-4.rst) is the whole
-sign-off run on it, which ended in SIGNOFF PASS. The release run
-release-1.1 (runs/release-1.1.rst) rebuilt the same layout from commit
-36b6058 and passed the release bars, with every figure equal to run
-signoff-4's. Release 1.0
-was the layout of run route-4 (runs/release-1.0.rst). Against route-4,
-359 of the 371 pins of the LEF abstract have moved, the die is 2.16 um
-lower and the port timing differs.
+This note covers the release 1.2 candidate: the layout of trial
+ports-flow-2c (runs/ports-flow-2.rst), built from the RTL in which every
+stream port is taken into a register at its pins (commits efe4663 and
+285693c, runs/ports-1.rst), and run signoff-5 (runs/signoff-5.rst), the whole
+sign-off run on it with ``--record``, which ended in SIGNOFF PASS. The release
+run under the release bars has not been made yet. Release 1.1 (the layout
+of run route-5, runs/release-1.1.rst) and release 1.0 (route-4,
+runs/release-1.0.rst) are described in their runs. Against route-5 the
+ports changed as the next section says, every pin moved, the die is
+0.324 um wider and 2.16 um taller, and the port timing differs.
+
+What changed at the ports
+-------------------------
+
+* ``cdef_`` and ``bnd_`` each enter a two-entry register slice
+  (rtl/lr_port_slice.sv) held within 21.6 um of the west edge in the band.
+  Valid, data and last go into registers, and ``cdef_ready`` and
+  ``bnd_ready`` come from registers. The slice takes a transfer in every
+  cycle its ready is high, so a stream keeps its full rate.
+* The writeback outputs come from the writeback slice's registers, held
+  within 21.6 um of the east edge in the band, and ``wb_ready`` goes into
+  that slice's registers alone. The ``wb_`` pins now stand in the band, not
+  along the whole east edge.
+* The parameter port keeps its input register and FIFO along the north
+  edge; ``prm_ready`` is decided one cycle ahead in its register.
+* Every ready and ``wb_valid`` still falls as soon as ``rst_n`` falls: each
+  keeps one AND with the main reset synchronizer's output.
+* A CDEF transfer reaches its output one cycle later than in release 1.1:
+  L + 4 = 11 cycles with ``wb_ready`` high (doc/interface.rst). The filter
+  latency and the cycles a superblock are unchanged.
+* The budgets of constraints/common.sdc are unchanged. Each interface's
+  worst port path at SS has at least 77.2 ps of setup slack in run
+  signoff-5, against 6.0 ps (``cdef_valid``) on route-5 (table in Port
+  timing).
 
 Every figure names its run. The tables of the outline, the pins, the port
 timing and the supply pins are generated from the committed views in
 views/ (the LEF abstract, the Liberty models at SS and FF and the SDC of
-each mode, all of route-5) by ``make integration-tables``. ``make
+each mode, all of ports-flow-2c) by ``make integration-tables``. ``make
 views-check`` builds the same tables again from the views just built and
 fails if they differ from the committed ones (``views-check-note``, below).
 
@@ -38,23 +62,28 @@ Outline
    * - figure
      - value
    * - core
-     - 2.160 to 332.208 um by 2.160 to 207.360 um (330.048 x 205.200 um,
-       67,725.8 um2)
+     - 2.160 to 332.532 um by 2.160 to 209.520 um (330.372 x 207.360 um,
+       68,505.9 um2)
    * - standard cells
-     - 141,208 (23,207.9 um2), 67.4% of the core with the SRAMs
+     - 140,109 (23,098.1 um2), 66.5% of the core with the SRAMs
    * - SRAMs
      - two rows of eight, x 2.16 to 170.08 um, south row y 2.16 to 86.16 um,
-       north row y 123.36 to 207.36 um
+       north row y 125.52 to 209.52 um
    * - band between the SRAM rows
-     - y 86.16 to 123.36 um
+     - y 86.16 to 125.52 um
+   * - port slice regions
+     - west x 2.16 to 23.76 um and east x 310.93 to 332.53 um, both in the
+       band; the parameter port's along the north edge, x 172.08 to
+       332.53 um, y 187.92 to 209.52 um
 
-Figures of run route-5, from the 6_final.def of the signoff-4 build. The
-DEF lists 870,254 components. We counted as standard cells every component
-except the 16 SRAMs, the 719,725 fillers (``FILLER*``) and the 9,305 taps
-and end caps (both ``TAPCELL_ASAP7_75t_R``). Areas are the LEF sizes of the
+Figures of the layout of ports-flow-2c, from its 6_final.def. The DEF lists
+900,012 components. We counted as standard cells every component except
+the 16 SRAMs, the 750,514 fillers (``FILLER*``) and the 9,373 taps and end
+caps (both ``TAPCELL_ASAP7_75t_R``). Areas are the LEF sizes of the
 masters. The floorplan sizes the core from the synthesized cells and flops,
-and route-5 has 107 fewer flops than route-4, so its core, its north SRAM
-row and the top of its band are 2.16 um lower. Sign-off's limits
+and the port slices add 219 flops to route-5's, so the core is 0.324 um
+wider and 2.16 um taller, and the north SRAM row and the top of the band
+2.16 um higher. Sign-off's limits
 lock the die area to 70,000 to 71,600 um2, so a later run keeps the outline
 within about 1%.
 
@@ -77,58 +106,59 @@ bit's place must be taken from the LEF abstract (views/reedmace_lr.lef).
      - region
    * - west
      - ``cdef_*``, ``bnd_*``
-     - the band, y 86.16 to 123.36 um
+     - the band, y 86.16 to 125.52 um
    * - east
      - ``wb_*``
-     - the whole edge
+     - the band, y 86.16 to 125.52 um
    * - north
      - ``prm_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - x 172.08 to 330.208 um, east of the SRAM block
+     - x 172.08 to 330.53 um, east of the SRAM block
    * - south
      - ``scan_*``, ``test_mode``
-     - x 172.08 to 330.208 um
+     - x 172.08 to 330.53 um
 
-The regions come from flow/floorplan.tcl, which also keeps every pin 5 um
-from the corners. The bounds are those of run route-5 (its floorplan log).
-The views check matched every pin of the LEF abstract to route-5's DEF by
-name, edge, layer and shape (runs/views-route-5/check_lef.txt).
+The regions come from flow/floorplan.tcl and flow/port_regions.tcl, which
+also keep every pin 5 um from the corners. The bounds are those of the
+layout of ports-flow-2c (its floorplan log). The views check matched every
+pin of the LEF abstract to that layout's DEF by name, edge, layer and shape
+(runs/views-ports-flow-2c/check_lef.txt).
 
 West edge
 ~~~~~~~~~
 
 .. include:: integration/pins_west.rst
 
-In route-5 the pin placer put the 86 pins against the north end of the
-band, the last of them 0.08 um below the north SRAM row.
+In ports-flow-2c the pin placer put the 86 pins in the north half of the
+band, from y 109.068 um up to 0.036 um below the north SRAM row.
 
 East edge
 ~~~~~~~~~
 
 .. include:: integration/pins_east.rst
 
-In route-5 ``wb_valid`` and ``wb_ready`` stand about 117 um north of the
-data and sideband pins, and ``wb_last`` about 39 um north of them. The
-receiving logic at the top must reach all of them within the writeback
-budget.
+In ports-flow-2c the 50 pins lie in the south 30.6 um of the band, from
+y 86.160 um, ``wb_ready`` at 103.884 um, ``wb_valid`` at 108.396 um and
+``wb_last`` at 116.752 um, north of the data and sideband pins.
 
 North edge
 ~~~~~~~~~~
 
 .. include:: integration/pins_north.rst
 
-In route-5, 206 of the 215 pins (119 on M5, 87 on M7) lie within the
-42.4 um from x 172.140 to 214.544 um, ``clk`` and ``pclk`` among them, and
-158 of those within the first 15.1 um. ``prm_data[127:121]`` and
-``apb_paddr[1:0]`` are not read by the block, which is why the pin placer
-left them at the east end.
+In ports-flow-2c, 206 of the 215 pins lie within the 93.9 um from
+x 172.140 to 266.0 um, ``clk`` (x 173.072 um) and ``pclk`` (174.224 um)
+among them, and 81 of those (51 on M5, 30 on M7) within the first 15.1 um.
+``prm_data[127:121]`` and ``apb_paddr[1:0]`` are not read by the block,
+which is why the pin placer left them at the east end.
 
 South edge
 ~~~~~~~~~~
 
 .. include:: integration/pins_south.rst
 
-``scan_in[7:6]`` are read by the block, although the pin placer left them
-at the east end of the region in route-5.
+``scan_in[7:1]`` are read by the block, although the pin placer left them
+at the east end of the region in ports-flow-2c, about 156 um east of
+``scan_in[0]``.
 
 Clocks and port budgets
 -----------------------
@@ -147,19 +177,19 @@ take as reference the register clock pin nearest that mean
 the port registers within 30 ps of the mean. A budget below is the delay
 outside the block, and the block keeps the rest of the period. The top must
 therefore balance its own port registers to the block's clock latency. The
-latency of route-5 is as follows:
+latency of the layout of ports-flow-2c is as follows:
 
-* At the clock-tree stage, ``clk`` reached the block's registers in 349.9
-  to 376.7 ps with 26.8 ps of skew, and ``pclk`` in 109.4 to 111.8 ps with
-  2.5 ps of skew (4_cts.log of the signoff-4 build).
-* Sign-off's slack check of run signoff-4 gave a ``clk`` latency of
-  343.5 ps at SS with 36.4 ps of skew, and the port registers within
-  19.9 ps of each other.
-* In the port timing of the views check on route-5 (``cdef_valid`` in
-  ``func``, netlist with SPEF, runs/views-route-5/), the reference register
-  of the ``clk`` budgets is clocked 364.6 ps late and 310.1 ps early after
-  the edge at the ``clk`` pin at SS, and 217.9 and 187.5 ps at FF, with the
-  5% derate.
+* At the clock-tree stage, ``clk`` reached the block's registers in 363.1
+  to 387.2 ps with 24.1 ps of skew, and ``pclk`` in 124.8 to 127.0 ps with
+  2.3 ps of skew (its 4_cts.log).
+* Sign-off's checks of run signoff-5 gave a ``clk`` latency of 355.2 ps at
+  SS with 36.1 ps of skew, and the 361 port registers on ``clk`` within
+  12.0 ps of the mean arrival (11.2 ps at FF).
+* In the port timing of the views check (``cdef_valid`` in ``func``,
+  netlist with SPEF, build/views/work of the ports-flow-2c build), the
+  reference register of the ``clk`` budgets is clocked 384.8 ps late and
+  321.3 ps early after the edge at the ``clk`` pin at SS, and 231.2 and
+  196.6 ps at FF, with the 5% derate.
 * The Liberty models give the clock tree of each clock pin without derate
   (table below).
 
@@ -246,7 +276,7 @@ tables, and the timer applies those only to a propagated clock.
 
 Maximum delay outside the block from constraints/common.sdc and the mode
 files (constraints/func.sdc, constraints/idle.sdc, constraints/shift.sdc),
-to which run route-5 was closed. The minimum is 0 ps on every port in every
+to which the layout of ports-flow-2c was closed. The minimum is 0 ps on every port in every
 mode. Shift runs both clocks at 5 ns and keeps the absolute budgets of the
 streams, while the APB and scan budgets stay at 50% and 25% of the period.
 The raw resets have no outside budget and no hold check, and the block
@@ -283,8 +313,81 @@ and the ready outputs and ``wb_valid`` also have an arc from ``rst_n``,
 because they fall as soon as ``rst_n`` falls. ``scan_en`` and ``test_mode``
 are held at 0 by case analysis in ``func``, so they have no arcs. The views
 check found the models' figures of ``cdef_valid`` and ``wb_valid`` within
-1.6 ps of the timer on the netlist and SPEF of route-5
-(runs/views-route-5/check_timing.txt).
+4.8 ps of the timer on the netlist and SPEF of ports-flow-2c
+(runs/views-ports-flow-2c/check_timing.txt, bound 5 ps). The largest
+differences are the setup of ``cdef_valid``: the model is 4.6 ps (SS) and
+4.8 ps (FF) short of the timer, where route-5's were within 1.1 ps. A top
+that times ``cdef_valid`` from the model therefore sees up to 4.8 ps more
+setup slack than the block's own timer, against the 68 ps aim or more that
+the block keeps on these paths.
+
+Worst slack of the port paths of each interface in run signoff-5, from
+sign-off's timing tables (``make port-slack``), against release 1.1 (route-5,
+run release-1.1), ``func``; ``idle`` gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.1 setup SS
+     - release 1.1 hold FF
+     - signoff-5 setup SS
+     - signoff-5 hold FF
+   * - ``cdef_`` inputs
+     - +6.0
+     - +15.9
+     - +85.4
+     - +6.8
+   * - ``cdef_`` outputs
+     - +103.7
+     - +84.1
+     - +133.9
+     - +102.8
+   * - ``bnd_`` inputs
+     - +14.2
+     - +16.9
+     - +83.5
+     - +15.7
+   * - ``bnd_`` outputs
+     - +111.3
+     - +66.6
+     - +135.9
+     - +106.3
+   * - ``prm_`` inputs
+     - +33.1
+     - +20.4
+     - +77.2
+     - +7.9
+   * - ``prm_`` outputs
+     - +80.5
+     - +80.9
+     - +104.1
+     - +71.9
+   * - ``wb_`` inputs
+     - +29.8
+     - +32.4
+     - +83.4
+     - +12.4
+   * - ``wb_`` outputs
+     - +107.7
+     - +58.2
+     - +115.1
+     - +58.7
+   * - ``apb_`` inputs
+     - +4,107.6
+     - +11.4
+     - +4,133.6
+     - +16.8
+   * - ``apb_`` outputs
+     - +4,795.9
+     - +55.1
+     - +4,683.3
+     - +58.3
+
+Worst slack in ps. An output's worst setup path starts at the main reset
+synchronizer, whose output each ready and ``wb_valid`` keeps in one AND
+gate. The hold figures of the inputs at FF (+6.8 ps at ``cdef_data[19]``)
+are what the flow's hold repair left after keeping the 68 ps aim on setup.
 
 Resets
 ------
@@ -302,7 +405,7 @@ the block on their own clock. Both clocks must run during a reset.
    * - ``presetn``
      - 4 ``pclk`` periods
 
-Requirements of the RTL of run route-5 (commit 154b362), as given in
+Requirements of the RTL with registered ports (commits efe4663 and 285693c), as given in
 doc/interface.rst (Clocks and resets).
 
 ``rst_n`` alone clears the main domain. The tile in flight, the parameter
@@ -325,8 +428,8 @@ the first cycle is answered after up to six wait states.
 
 Both resets together return every register, flag and error bit of both
 domains to its reset value. In the four-state simulation of the routed
-netlist of route-5 no control output was unknown in any sample after the
-resets (run signoff-4, ``reset-four-state``).
+netlist of ports-flow-2c no control output was unknown in any sample after
+the resets (run signoff-5, ``reset-four-state``).
 
 Driver sequences
 ----------------
@@ -398,8 +501,8 @@ Bank load, once for each entry:
      - writes to ``BANK_ADDR``, ``BANK_CTRL`` and ``BANK_DATA*`` end with
        ``apb_pslverr`` until then
 
-Both sequences follow the register map of doc/interface.rst for the RTL of
-run route-5. The RTL change of commit 154b362 left the register map as it
+Both sequences follow the register map of doc/interface.rst. The RTL
+changes of commits 154b362, efe4663 and 285693c left the register map as it
 was.
 
 The banks are SRAMs with no reset, so every entry that a pixel-classified
@@ -420,14 +523,15 @@ Latency and sideband
    * - filter latency
      - 7 cycles, window register to lane output register, in
        every mode (limit 15)
-     - RTL and routed netlist, run signoff-4 (``netlist-latency``)
+     - RTL and routed netlist, run signoff-5 (``netlist-latency``)
    * - CDEF transfer to writeback transfer
-     - 10 cycles with ``wb_ready`` high
+     - 11 cycles with ``wb_ready`` high (10 in release 1.1), when the
+       window unit takes the transfer from the port slice at the next edge
      - doc/interface.rst
    * - cycles a superblock, 4 x 2 tile
      - 1,621 mean, 1,763 at the corner superblock (budget
        1,689 mean)
-     - bench, run signoff-4
+     - bench, run signoff-5
 
 The sideband (``wb_mask[3:0]``, ``wb_plane[1:0]``, ``wb_eol``, ``wb_last``)
 travels with the samples through a delay line and is valid with
@@ -458,7 +562,7 @@ and south edges, so a top strap that joins one must run over the outline.
      - rails along the rows
      - 0.018
      - rows of 0.27
-     - along every row, 1,636 row pieces for ``VDD`` and 1,637 for ``VSS``
+     - along every row, 1,640 row pieces for ``VDD`` and 1,641 for ``VSS``
        on each layer
    * - M8
      - straps of each SRAM, down to its M4 pins and up to M9
@@ -472,16 +576,17 @@ and south edges, so a top strap that joins one must run over the outline.
      - ``VDD`` 24, ``VSS`` 24 and 3 more ``VSS`` straps over the SRAM
        channels, each in two pieces
 
-Widths and pitches from flow/settings.tcl, counts from run route-5's DEF.
+Widths and pitches from flow/settings.tcl, counts from the DEF of the layout
+of ports-flow-2c.
 The three extra ``VSS`` straps stand over the pin channels of the second,
 third and fourth SRAM pairs from the west (x 64.516, 107.156 and
 147.556 um), and each is broken across the band. flow/floorplan.tcl asks
 for no such straps. The power grid generator added them, because no
 ``VSS`` core strap lands on the rows of those channels. The core strap at
 x 61.065 um only touches the west end of the rows in the channel at
-x 61.56 to 68.58 um, and the floorplan log of route-5 shows its vias there
+x 61.56 to 68.58 um, and the floorplan log of ports-flow-2c shows its vias there
 removed and those rails cut off from ``VSS`` before the grid was built
-again, as in route-4. Each extra strap reaches the rails of its channel through its
+again, as in route-4 and route-5. Each extra strap reaches the rails of its channel through its
 own stacks. The M9 straps reach the rails through stacks of at most two
 cuts across at a 0.114 um cut pitch.
 
@@ -494,14 +599,14 @@ cuts across at a 0.114 um cut pitch.
      - left for the levels above
    * - ``VDD``
      - 3% (21 mV at 0.70 V)
-     - 1.21% (8.50 mV), estimate
-     - 1.79% (12.50 mV)
+     - 1.35% (9.47 mV), estimate
+     - 1.65% (11.53 mV)
    * - ``VSS``
      - 3% (21 mV at 0.70 V)
-     - 1.18% (8.29 mV), estimate
-     - 1.82% (12.71 mV)
+     - 1.18% (8.28 mV), estimate
+     - 1.82% (12.72 mV)
 
-Static drop from the M9 straps down at the workload's power, run signoff-4.
+Static drop from the M9 straps down at the workload's power, run signoff-5.
 The last column is the limit less the block's figure. The top's grid down
 to the block's M9 pins must stay within it.
 
@@ -512,11 +617,11 @@ to the block's M9 pins must stay within it.
      - value
      - run
    * - power at TT, workload
-     - 93.87 mW, with the SRAMs at 1.5 mW each (estimate)
-     - signoff-4
+     - 93.78 mW, with the SRAMs at 1.5 mW each (estimate)
+     - signoff-5
    * - idle against full load, standard cells with the clock tree
-     - 1.465 mW against 76.775 mW (1.91%), TT, extracted wires
-     - signoff-4, ``idle-power``
+     - 1.288 mW against 76.634 mW (1.68%), TT, extracted wires
+     - signoff-5, ``idle-power``
 
 Layers and halo
 ---------------
@@ -543,9 +648,9 @@ check only requires every wire and pin to lie inside the die.
 
 **Recommendation.** Keep the top's cells 5 um from the outline on every
 side, with the top's rows cut and tapped at the halo as the block does at
-its SRAMs. The densest north pins of route-5, 158 in the 15.1 um from
-x 172.140 um, need about 4.5 um beyond the edge to turn and spread sideways
-(88 M5 wires at the M4 pitch of 0.048 um, 70 M7 wires at the M6 pitch of
+its SRAMs. The densest north pins of ports-flow-2c, 81 in the 15.1 um from
+x 172.140 um, need about 2.5 um beyond the edge to turn and spread sideways
+(51 M5 wires at the M4 pitch of 0.048 um, 30 M7 wires at the M6 pitch of
 0.064 um), and 5 um matches the pin placer's corner keep-out. The top's
 global route around that group shows whether this is enough.
 
@@ -563,20 +668,20 @@ Test
    * - 0 to 6
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 4,140 to 4,146
-     - chains 0, 1, 3 and 4
+     - 4,183 to 4,188
+     - chains 5 and 6
    * - 7
      - ``pclk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 304
      - no
 
-Run route-5, traced through the routed netlist from each ``scan_in`` to its
-``scan_out`` by the project's scripts of run signoff-4 (``scan-shift``).
-All 29,316 scan flops are on a chain. An inverting chain delivers at
+Layout of ports-flow-2c, traced through the routed netlist from each
+``scan_in`` to its ``scan_out`` by the project's scripts of run signoff-5
+(``scan-shift``). All 29,596 scan flops are on a chain. An inverting chain delivers at
 ``scan_out`` the complement of what entered at ``scan_in``, counting the
 flops' ``QN`` outputs and the inverters between them. The same run shifted
-all eight chains through 8,292 cycles at 5 ns with no bit lost. The chains
+all eight chains through 8,376 cycles at 5 ns with no bit lost. The chains
 are stitched by location, so their lengths and inverting chains change with
 every layout.
 
@@ -602,8 +707,9 @@ The SRAM has a typical view alone, and these figures rest on it:
   typical SRAM numbers with a derate of 0.90 early and 1.10 late on cell
   delay and 1.10 on checks (constraints/common.sdc), and so does the
   Liberty of the block at SS and FF;
-* the worst setup paths at FF and TT of run route-5 are stripe-store SRAM
-  reads into a luma row register of the window unit, so their WNS is an
+* the worst setup paths at SS, TT and FF of run signoff-5 are stripe-store
+  SRAM reads into row registers of the window unit (a chroma row margin
+  register at SS and TT, a luma row entry at FF), so their WNS is an
   estimate;
 * the SRAMs' power is taken as 1.5 mW each, so the block's power and the
   static drop are estimates.
@@ -616,30 +722,31 @@ The SRAM has a typical view alone, and these figures rest on it:
      - FF
      - TT
    * - setup WNS, func and idle (ps)
-     - +6.0
-     - +135.7, estimate
-     - +95.8, estimate
+     - +2.6, estimate
+     - +141.4, estimate
+     - +98.1, estimate
    * - hold WNS, func and idle (ps)
-     - +15.8
-     - +7.9
-     - +12.6
+     - +17.7
+     - +6.8
+     - +12.1
    * - setup WNS, shift at 5 ns (ps)
-     - +1,607.6
-     - +2,057.1
-     - +1,897.3
+     - +1,633.6
+     - +2,060.7
+     - +1,907.7
 
-Run signoff-4, sign-off's slack check on extracted parasitics of route-5.
-Hold in shift equals hold in func. At SS the worst setup path is the
-stream-port path from ``cdef_valid`` into the issue queue of the window
-unit, with no SRAM on it. The worst hold paths at every corner run between
-registers inside the block.
+Run signoff-5, sign-off's slack check on extracted parasitics of the layout
+of ports-flow-2c. Hold in shift equals hold in func. The worst hold path at
+FF runs from ``cdef_data[19]`` into the CDEF slice; at SS and TT it runs
+between registers inside the block. The stream ports' worst setup paths
+have at least 77.2 ps at SS (Port timing), where route-5's worst path of
+all, +6.0 ps, started at ``cdef_valid``.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views of the routed layout into
-build/views. The LEF abstract, the Liberty models and the SDC of route-5
-are also committed in views/, and the generated tables of this note are
+build/views. The LEF abstract, the Liberty models and the SDC of the layout
+of ports-flow-2c are also committed in views/, and the generated tables of this note are
 made from them.
 
 .. list-table::
@@ -652,13 +759,13 @@ made from them.
      - note
    * - GDS
      - ``reedmace_lr.gds``
-     - 266.6 MB
+     - 272.9 MB
      -
      - the merged layout, copied unchanged, with the SRAMs as cells of
        their outline and no layout
    * - netlist
      - ``reedmace_lr.v``
-     - 59.5 MB
+     - 60.2 MB
      -
      - the router's final netlist, with the filler and tap cells
    * - LEF abstract
@@ -669,7 +776,7 @@ made from them.
        supply pins on M8 and M9
    * - SPEF
      - ``reedmace_lr.SS.spef``, ``reedmace_lr.FF.spef``
-     - 207.5 MB each
+     - 218.5 MB each
      - SS and FF
      - for flat timing of the instances, both with the same wires
    * - Liberty
@@ -685,8 +792,8 @@ made from them.
      - ``func``, ``idle``, ``shift``
      - the block's own constraints, written flat
 
-Run route-5. Sizes as listed in the views' header excerpt
-(runs/views-route-5/views.txt).
+Layout of ports-flow-2c. Sizes as listed in the views' header excerpt
+(runs/views-ports-flow-2c/views.txt).
 
 ``make views`` copies the GDS and the netlist from the run, extracts the
 SPEF of each corner in a session with only that corner loaded, and writes
@@ -713,8 +820,8 @@ view back:
   figures vary by that much between builds, and everything else must match
   exactly.
 
-The first five passed on the development build of route-5
-(runs/views-route-5/). The models are written with every gate input timed
+All six passed on the build of the layout of ports-flow-2c
+(runs/views-ports-flow-2c/). The models are written with every gate input timed
 by itself, as the cell tables give it (runs/views-2.rst).
 
 ``make integration-tables`` writes the note's tables from views/, and each
@@ -752,7 +859,7 @@ Checks left to integration
 
 * the routed clock latency and the pin places against the views of the
   layout that is integrated, if they are not the committed views of
-  route-5;
+  ports-flow-2c;
 * drivers and loads at the pins against ``BUFx2_ASAP7_75t_R`` and 5 fF,
   with the block's ``set_driving_cell`` lines left out of the top's
   constraints;
@@ -762,8 +869,8 @@ Checks left to integration
   obstruct;
 * the top's drop down to the M9 pins, within the share left above;
 * capture and ``scan_en`` timing in the SoC's test constraints;
-* DRC over each instance, because run signoff-4 ran the deck on 143 of 714
-  windows and left 17 rules that stock blocks also break unjudged (77,096
+* DRC over each instance, because run signoff-5 ran the deck on 150 of 748
+  windows and left 18 rules that stock blocks also break unjudged (79,706
   markers);
 * LVS and DRC of the SRAMs, which are black boxes here;
 * the SRAM figures above, once a view at SS and FF exists.
