@@ -659,7 +659,8 @@ error if a name is gone, so a new layout may need them renamed.
      - ``wb_valid``'s late clock-to-output made 10 ps short in the SS model
    * - ``views-check-note``
      - ``integration_route4``
-     - route-4's pin tables in doc/integration/ beside route-5's views
+     - route-4's pin tables in doc/integration/ beside the views of the
+       layout of ports-flow-2c
 
 The view and note faults run the comparison on the files present (``make
 views-recheck-*``), and the netlist latency and idle power faults the

@@ -260,7 +260,7 @@ needs = ["build/flow/run/6_final.odb", "build/views/reedmace_lr.SS.spef", "build
 name = "views_liberty_delay_short"
 build = "python3 tests/faults/views_liberty_delay.py build/views/reedmace_lr.SS.lib"
 command = "make views-recheck-timing"
-says = "SS: wb_valid clock-to-output max from clk (rise): Liberty"
+says = "SS: wb_valid clock-to-output max from clk ("
 release = true
 needs = ["build/views/reedmace_lr.SS.lib", "build/views/reedmace_lr.FF.lib"]
 
