@@ -256,11 +256,18 @@ Project scripts
 Not run
 -------
 
-* The release bars (``--release``), with the sixteen faults of the
-  project's checks. Two faults were renamed for this layout
-  (``copy_loads_merged``, ``reset_pin_open``); each damage script was run on
-  this layout's DEF or netlist and its check failed as listed, but
-  sign-off's own fault check has not planted them yet.
+* The release bars (``--release``). The sixteen faults of the project's
+  checks are listed for the release alone, so this run did not plant them.
+  After it, sign-off's fault check ran on this build from a copy of the
+  configuration with ``release = false`` (``signoff run ... --only faults
+  -j 4``, not committed). The first such run caught 13 of 16: the
+  ``reset_pin_open`` entry still expected 1 unknown output (it now finds
+  2), the ``views_liberty_delay_short`` entry expected the line of a rising
+  clock edge where this layout's model check names the falling one, and the
+  ``integration_route4`` patch was made against route-5's tables. With the
+  entry and the patch brought up to this layout (commit after this record),
+  the second run caught 16 of 16 in 565 s. Under ``--release`` they have
+  not run.
 * The run was not made from a clean clone. The flow stages were built from
   the same flow files in the trial build and matched by their content
   stamps, and ``rebuilt`` compares the committed views with this build's.
