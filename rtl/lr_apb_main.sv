@@ -44,6 +44,7 @@ module lr_apb_main (
 
   // SYNCHRONIZERS
   logic apb_live;
+  logic apb_live_held;
   logic run_seen;
   logic commit_seen;
   logic bank_seen;
@@ -53,6 +54,14 @@ module lr_apb_main (
     .rst_n    (rst_n),
     .async_in (apb_rst_n),
     .sync_out (apb_live)
+  );
+
+  // The APB reset as seen through a main reset, for the report of a cut bank load
+  lr_sync u_sync_apb_reset_held (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (apb_rst_n),
+    .sync_out (apb_live_held)
   );
 
   lr_sync u_sync_run (
@@ -210,17 +219,26 @@ module lr_apb_main (
       bank_apply <= 1'b0;
       bank_ack_delay <= 2'b00;
       bank_we <= 4'd0;
-      bank_cut <= 1'b0;
     end else begin
       bank_taken <= bank_seen & (bank_taken | bank_go);
       bank_apply <= bank_go;
       bank_ack_delay <= {bank_ack_delay[0], bank_taken} & {2{bank_taken}};
       bank_we <= bank_apply ? stage_mask : 4'd0;
-      if (bank_apply) begin
+    end
+  end
+
+  // A cut bank load leaves the entry with coefficients that the driver did
+  // not ask for, so its report outlives a main reset alone. Only both resets
+  // at once clear it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (!apb_live_held) begin
         bank_cut <= 1'b0;
-      end else if (bank_seen & !bank_taken & !apb_live) begin
-        bank_cut <= 1'b1;
       end
+    end else if (bank_apply) begin
+      bank_cut <= 1'b0;
+    end else if (bank_seen & !bank_taken & !apb_live) begin
+      bank_cut <= 1'b1;
     end
   end
 

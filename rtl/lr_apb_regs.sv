@@ -366,18 +366,26 @@ module lr_apb_regs (
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       commit_abort <= 1'b0;
-      bank_abort <= 1'b0;
     end else begin
       if (commit_pending & main_reset_seen) begin
         commit_abort <= 1'b1;
       end else if (write & hit_error & apb_pwdata[9]) begin
         commit_abort <= 1'b0;
       end
-      if (bank_pending & main_reset_seen) begin
-        bank_abort <= 1'b1;
-      end else if (write & hit_error & apb_pwdata[8]) begin
+    end
+  end
+
+  // An aborted bank load may have left the entry as it was, so its report
+  // outlives an APB reset alone. Only both resets at once clear it.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      if (main_reset_seen) begin
         bank_abort <= 1'b0;
       end
+    end else if (bank_pending & main_reset_seen) begin
+      bank_abort <= 1'b1;
+    end else if (write & hit_error & apb_pwdata[8]) begin
+      bank_abort <= 1'b0;
     end
   end
 
