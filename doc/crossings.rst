@@ -46,7 +46,8 @@ Instance names below are relative to ``u_apb_regs``.
    * - APB reset (last tree level)
      - APB to main
      - level
-     - ``u_main.u_sync_apb_reset``
+     - ``u_main.u_sync_apb_reset``, and ``u_main.u_sync_apb_reset_held``
+       without a reset for ``BANK_CUT``
    * - main reset flag
      - main to APB
      - level
@@ -152,23 +153,23 @@ cycles, so the held data never changes under a take.
      - handshake ends, no abort
      - stands
 
-With both resets, each side is cleared as in its own column and ``presetn``
-clears the abort bits. The main side is on the ungated clock, so it needs no
-root gate to run. ``rst_n`` must stay low for four ``pclk`` periods so that
-the APB side sees it while the request is still high. ``presetn`` must stay
-low for four ``pclk`` periods so that the tree clears the registers.
+With both resets, each side is cleared as in its own column. ``BANK_CUT`` and
+``BANK_ABORT`` survive a reset of either domain alone, since a cut or aborted
+bank load leaves an entry that the driver must load again. Each is cleared in
+a reset only while its own side sees the other domain in reset too. The main
+side sees the APB reset for ``BANK_CUT`` through ``u_sync_apb_reset_held``,
+which has no reset, and the APB side sees the main reset for ``BANK_ABORT``
+through ``u_sync_main_reset``. ``COMMIT_ABORT`` is cleared by ``presetn``. The
+main side is on the ungated clock, so it needs no root gate to run. ``rst_n``
+must stay low for four ``pclk`` periods so that the APB side sees it while the
+request is still high. ``presetn`` must stay low for four ``pclk`` periods so
+that the tree clears the registers.
 
 APB reset release
 -----------------
 
-An access may arrive in the first ``pclk`` cycle after ``presetn`` rises,
-while the synchronizer and the tree still hold the APB side in reset for five
-edges. A compliant master keeps ``apb_psel`` low while ``presetn`` is low, so
-an access proves that ``presetn`` is high. ``apb_psel`` therefore releases the
-last tree level at once, and ``rst_tree_apb_open`` keeps it released until the
-synchronizer output shows ``presetn`` low again. On assertion that flop clears
-two edges before the last level falls, so the tree clears the registers as
-usual.
+The APB side leaves reset five ``pclk`` edges after ``presetn`` rises and
+holds ``apb_pready`` low until then (interface.rst).
 
 Gated side
 ----------

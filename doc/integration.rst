@@ -168,7 +168,10 @@ Both have 20 ps of setup and 8 ps of hold uncertainty. Cell and net delays
 are derated by 5% (0.95 early, 1.05 late, and 1.05 on checks), and the
 SRAMs by 10% (constraints/common.sdc). Every path between the two clocks
 ends in a synchronizer or a qualified register inside the block, so the top
-needs no relation between them.
+needs no relation between them for timing. ``clk`` must run at least five
+times as fast as ``pclk`` (500 MHz with ``pclk`` at 100 MHz), so that no take
+meets the clear of the held data after ``presetn``. ``pclk`` may stop between
+APB accesses while no commit or bank load is pending.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. From the clock tree on, the constraints
@@ -410,7 +413,8 @@ doc/interface.rst (Clocks and resets).
 
 ``rst_n`` alone clears the main domain. The tile in flight, the parameter
 FIFO, the committed configuration and the main-domain error bits are lost,
-while the coefficient banks and the APB registers keep their contents.
+while the coefficient banks, the APB registers and ``STATUS.BANK_CUT`` keep
+their contents.
 ``cdef_ready``, ``bnd_ready``, ``prm_ready`` and ``wb_valid`` fall as soon
 as ``rst_n`` falls, without waiting for a ``clk`` edge, and stay low until
 the main domain leaves reset and a new commit has been applied. A commit or
@@ -422,12 +426,14 @@ holds either its old or its new contents, whole.
 domain finishes the tile in flight and then stops its datapath clock, and
 keeps the committed configuration. A commit or bank load that the main
 domain had not yet taken is dropped, and a dropped bank load sets
-``STATUS.BANK_CUT``. The APB side leaves reset five ``pclk`` edges after
+``STATUS.BANK_CUT``. The main-domain error bits and ``ERROR.BANK_ABORT`` are
+kept. The APB side leaves reset five ``pclk`` edges after
 ``presetn`` rises and holds ``apb_pready`` low until then, so an access in
 the first cycle is answered after up to six wait states.
 
-Both resets together return every register, flag and error bit of both
-domains to its reset value. In the four-state simulation of the routed
+Both resets together, each held low for its minimum length while the other
+is low, return every register, flag and error bit of both domains to its
+reset value. No reset alone clears ``BANK_CUT`` or ``BANK_ABORT``. In the four-state simulation of the routed
 netlist of ports-flow-2c no control output was unknown in any sample after
 the resets (run signoff-5, ``reset-four-state``).
 
@@ -508,8 +514,12 @@ was.
 The banks are SRAMs with no reset, so every entry that a pixel-classified
 unit can read must be loaded before the first tile that uses it. A bank
 load opens the root clock gate by itself and needs no ``RUN``. After a
-reset the driver checks ``ERROR.BANK_ABORT`` (bit 8, write 1 to clear) and
-``STATUS.BANK_CUT`` (bit 5) and loads the entry again if either is set.
+reset of either domain alone the driver checks ``ERROR.BANK_ABORT`` (bit 8,
+write 1 to clear) and ``STATUS.BANK_CUT`` (bit 5) and loads the entry again
+if either is set. Both bits stay set through any later reset of one domain
+alone, until the entry is loaded (``BANK_CUT``) or the bit is written 1
+(``BANK_ABORT``). After both resets together both bits read 0, and the
+driver loads every entry as at start-up.
 
 Latency and sideband
 --------------------

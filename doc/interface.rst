@@ -38,6 +38,11 @@ These cover the two-stage synchronizers, the three register levels of each
 reset tree, one enabled edge behind every clock gate and, for ``rst_n``, the
 APB side seeing the main domain in reset.
 
+``clk`` must run at least five times as fast as ``pclk`` (500 MHz with
+``pclk`` at 100 MHz), so that no take meets the clear of the held data after
+``presetn``. ``pclk`` may stop between APB accesses while no commit or bank
+load is pending.
+
 Streams
 -------
 
@@ -170,7 +175,8 @@ only while a tile is in flight, and never for a transfer beyond the tile's
 last boundary row. The rows below the edge come first because the block
 stores the rows above the edge only after the superblock's own chroma has
 read the saved rows of the superblock above, and holds ``bnd_ready`` low
-until then.
+until then. A source must offer a superblock's rows below the edge without
+waiting for any of its Cb or Cr transfers on ``cdef_`` to be taken.
 
 Parameter words
 ~~~~~~~~~~~~~~~
@@ -200,8 +206,12 @@ order, for the restoration unit filtered while it arrives.
 
 A word whose ``plane`` field differs from the expected plane sets the
 ``PRM_PLANE`` error bit and is still used for the expected plane. Mode 3 sets
-the ``PRM_MODE`` error bit and filters the unit as off. The block accepts
-parameter words up to two superblocks ahead.
+the ``PRM_MODE`` error bit and filters the unit as off. The bit is set when
+the port takes the word, so a commit made after that clears it.
+
+Before any CDEF transfer of superblock n the block takes the words of
+superblocks n and n+1. A source must not hold back superblock n's CDEF
+transfers until a word of a later superblock is taken.
 
 Output order
 ~~~~~~~~~~~~
@@ -359,7 +369,8 @@ Registers
    * - 0x020
      - ``BANK_ADDR``
      - RW
-     - [7:0] entry, [19:16] bank mask (bit l selects lane l's bank)
+     - [7:0] entry, [19:16] bank mask (bit l selects the bank of lane l,
+       which filters sample l of every transfer)
    * - 0x024
      - ``BANK_CTRL``
      - RW
@@ -384,9 +395,10 @@ Requests that meet
 
 * ``RUN`` = 1 opens the datapath clock. With ``RUN`` = 0 a tile in flight
   is finished, no new tile starts, the datapath clock stops once no tile is
-  in flight, and every ready is low. ``ACTIVE`` shows the datapath clock
-  running. The main domain sees a change of ``RUN`` within three ``clk``
-  cycles of the write, after synchronization.
+  in flight, and every ready is low, except that ``prm_ready`` may still take
+  a word at the three ``clk`` edges after the tile's last writeback transfer.
+  ``ACTIVE`` shows the datapath clock running. The main domain sees a change
+  of ``RUN`` within three ``clk`` cycles of the write, after synchronization.
 * A tile is in flight from the first CDEF transfer of its first superblock to
   the last writeback transfer of its last superblock. ``TILE_BUSY`` shows it.
 * A commit (``CTRL.COMMIT`` written 1) is applied by the main domain only
@@ -422,7 +434,8 @@ Resets alone and together
 * ``rst_n`` alone clears the main domain: the tile in flight, the transfers
   held in the port slices, the parameter FIFO, the committed configuration
   and the main-domain error bits are lost.
-  The coefficient banks and the APB registers keep their contents. A commit
+  The coefficient banks, the APB registers and ``STATUS.BANK_CUT`` keep their
+  contents. A commit
   or bank load that is still pending when the APB side sees the main domain
   in reset is dropped and sets ``COMMIT_ABORT`` or ``BANK_ABORT``. The main
   domain may have taken it just before, so after ``BANK_ABORT`` the entry
@@ -436,9 +449,12 @@ Resets alone and together
   A commit or bank load whose request the main domain had not yet applied is
   dropped; if it had been applied, it stands. A bank load dropped this way
   sets ``STATUS.BANK_CUT``, which a later completed bank load clears. The
-  committed configuration is kept.
+  committed configuration, the main-domain error bits and
+  ``ERROR.BANK_ABORT`` are kept.
 * Both resets together return every register, flag and error bit of both
-  domains to its reset value.
+  domains to its reset value. They are together when each is held low for
+  its minimum length while the other is low. No reset alone clears
+  ``BANK_CUT`` or ``BANK_ABORT``.
 * The first access after a reset ends may come in the first cycle of its
   clock. The APB side leaves reset five ``pclk`` edges after ``presetn``
   rises (two synchronizer stages and three tree levels) and answers from the

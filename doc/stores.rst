@@ -472,12 +472,13 @@ column of tiles ``64 + w`` wide and 64 or 128 high:
 
 Each cell gives the derived and the measured cycles. A narrow column takes at
 most 13 cycles more than derived in the last row, against 31 in wide columns,
-and at most 4 more elsewhere. Tiles of one column, 16, 24, 40 and 56 wide,
-stay within 20 cycles of their windows and first-row pushes. Bounded by its
-windows alone, superblock (0, 1) of the 72 x 64 tile would get 400 cycles
-against the 530 it takes. The measured figures come from simulation runs of a
-probe copy of the block-level testbench, which is not committed, with the
-generator's mixed content, no stream gaps and credits back after 10 cycles.
+and at most 4 more elsewhere. Each superblock of a one-column tile, 16, 24, 40
+or 56 wide, takes at most 20 cycles more than its windows and first-row
+pushes. Bounded by its windows alone, superblock (0, 1) of the 72 x 64 tile
+would get 400 cycles against the 530 it takes. The measured figures come from
+simulation runs of a probe copy of the block-level testbench, which is not
+committed, with the generator's mixed content, no stream gaps and credits back
+after 10 cycles.
 
 Cost
 ----
