@@ -4,6 +4,7 @@ module lr_apb_main (
   input  logic         rst_n,
   // FROM THE APB DOMAIN
   input  logic         apb_rst_n,        // APB reset tree output
+  input  logic         apb_reset_pin_n,  // presetn as at the pin
   input  logic         run,
   input  logic         commit_request,
   input  logic         bank_request,
@@ -56,11 +57,12 @@ module lr_apb_main (
     .sync_out (apb_live)
   );
 
-  // The APB reset as seen through a main reset, for the report of a cut bank load
+  // presetn itself, not the APB tree, which stays low for five pclk edges
+  // after the pin rises; a main reset alone soon after would be taken for both
   lr_sync u_sync_apb_reset_held (
     .clk      (clk),
     .rst_n    (1'b1),
-    .async_in (apb_rst_n),
+    .async_in (apb_reset_pin_n),
     .sync_out (apb_live_held)
   );
 

@@ -3,6 +3,7 @@ module lr_apb_regs (
   // APB
   input  logic         pclk,
   input  logic         prst_n,
+  input  logic         apb_reset_pin_n,  // presetn as at the pin
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -82,6 +83,7 @@ module lr_apb_regs (
     .clk            (clk),
     .rst_n          (rst_n),
     .apb_rst_n      (prst_n),
+    .apb_reset_pin_n (apb_reset_pin_n),
     .run            (run),
     .commit_request (commit_request),
     .bank_request   (bank_request),

@@ -6,7 +6,10 @@ module reedmace_lr #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
+  // presetn also enters clk through a plain synchronizer, for BANK_CUT
+  // verilator lint_off SYNCASYNCNET
   input  logic         presetn,
+  // verilator lint_on SYNCASYNCNET
   // CDEF STREAM
   input  logic         cdef_valid,
   output logic         cdef_ready,
@@ -129,6 +132,7 @@ module reedmace_lr #(
   lr_apb_regs u_apb_regs (
     .pclk          (pclk),
     .prst_n        (rst_tree_apb_3),
+    .apb_reset_pin_n (presetn),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),

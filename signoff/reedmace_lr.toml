@@ -72,6 +72,13 @@ modes = ["func", "idle"]
 reason = "presetn asserts asynchronously into the APB reset synchronizer, which releases it on pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_apb_regs.u_main.u_sync_apb_reset_held.*"]
+modes = ["func", "idle"]
+reason = "the main side keeps BANK_CUT through rst_n unless presetn is low too, and reads the pin through a two-stage synchronizer on clk without a reset, since the APB tree stays low for five pclk edges after the pin rises"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
