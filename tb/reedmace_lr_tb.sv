@@ -224,6 +224,7 @@ module reedmace_lr_tb;
   int          bnd_release [0:HOLD_MAX-1]; // until this CDEF transfer of the tile has been taken
   bit          wb_stalls = 1'b0;
   bit          wb_hold = 1'b0;
+  int          wb_every = 0;               // wb_ready high one cycle in this many, or 0
   int unsigned cdef_random = 1;
   int unsigned bnd_random = 2;
   int unsigned prm_random = 3;
@@ -474,6 +475,8 @@ module reedmace_lr_tb;
   always @(negedge clk) begin
     if (wb_hold) begin
       wb_ready = 1'b0;
+    end else if (wb_every > 0) begin
+      wb_ready = cycle % wb_every == 0;
     end else if (!wb_stalls) begin
       wb_ready = 1'b1;
     end else if (wb_pause > 0) begin
@@ -2311,6 +2314,166 @@ module reedmace_lr_tb;
     check_after_tile(ACTIVE, case_errors, "after both resets");
   endtask
 
+  // BANK FLAGS THROUGH RESETS
+  function automatic logic [131:0] entry_line(input int entry, input logic [116:0] weights);
+    return {3'b0, 4'hF, 8'(entry), weights};
+  endfunction
+
+  task automatic forget_entry(input int entry);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) bank_known[lane][entry] = 1'b0;
+  endtask
+
+  // pulse_resets releases presetn 3.5 ns before rst_n. Here both are held for the longer minimum, so that each
+  // meets its own minimum while the other is low.
+  task automatic both_resets_together(input string what);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    main_reset_starts();
+    apb_reset_starts();
+    #((main_reset_ns > apb_reset_ns) ? main_reset_ns : apb_reset_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    main_release_ns = $realtime;
+    apb_release_ns = $realtime;
+    poll_register(STATUS_REG, STATUS_BITS, 32'h0, 8, {what, ": STATUS"});
+    expect_register(ERROR_REG, ERROR_BITS, 32'h0, {what, ": ERROR"});
+  endtask
+
+  // The writeback is ready one cycle in five, so a bank load waits for the tile.
+  task automatic start_slow_tile(input string what);
+    int started;
+    int start;
+    started = tiles_started;
+    start = cycle;
+    wb_every = 5;
+    post_tile();
+    while (tiles_started == started) begin
+      @(posedge clk);
+      if (cycle - start > 30000) report_stall(what);
+    end
+    repeat (200) @(posedge clk);
+  endtask
+
+  task automatic expect_flags(input logic [31:0] status, input logic [31:0] error_bits, input string what);
+    logic [31:0] status_seen;
+    logic [31:0] error_seen;
+    apb_read(STATUS_REG, status_seen);
+    apb_read(ERROR_REG, error_seen);
+    status_seen &= STATUS_BITS;
+    error_seen &= ERROR_BITS;
+    $display("%s: STATUS %h, ERROR %h", what, status_seen[7:0], error_seen[11:0]);
+    if (status_seen !== status || error_seen !== error_bits) begin
+      note_error($sformatf("%s: STATUS reads %h and ERROR %h, expected %h and %h", what, status_seen[7:0],
+                           error_seen[11:0], status[7:0], error_bits[11:0]));
+    end
+  endtask
+
+  task automatic start_on_slow_tile(input int entry, input logic [116:0] weights, input string what);
+    start_slow_tile({"tile before ", what});
+    stage_bank_line(entry_line(entry, weights));
+    apb_write(BANK_CTRL_REG, 32'h1, 1'b0);
+  endtask
+
+  task automatic cut_by_presetn(input string what);
+    poll_register(STATUS_REG, BANK_PENDING | TILE_BUSY, BANK_PENDING | TILE_BUSY, 4, {what, ": STATUS.BANK_PENDING"});
+    pulse_resets(1'b0, 1'b1, 0);
+    poll_register(STATUS_REG, BANK_CUT | BANK_PENDING | TILE_BUSY, BANK_CUT | TILE_BUSY, 6,
+                  {what, ": STATUS.BANK_CUT after presetn alone"});
+    expect_register(BANK_CTRL_REG, 32'h1, 32'h0, {what, ": BANK_CTRL after presetn alone"});
+    expect_register(ERROR_REG, BANK_ABORT | COMMIT_ABORT, 32'h0, {what, ": ERROR after presetn alone"});
+  endtask
+
+  task automatic aborted_by_main_reset(input int entry, input string what);
+    repeat (4) @(posedge pclk);
+    expect_register(BANK_CTRL_REG, 32'h1, 32'h1, {what, ": BANK_CTRL before rst_n alone"});
+    if (tiles_done == tiles_posted) note_error({what, ": the tile ended before rst_n"});
+    pulse_resets(1'b1, 1'b0, 0);
+    wb_every = 0;
+    forget_entry(entry);
+  endtask
+
+  task automatic bank_flags_through_resets();
+    logic [116:0] old_weights;
+    logic [116:0] new_weights;
+    int unsigned  state;
+
+    // Drawn from a state of their own, so that the short tile's picture does not move.
+    state = 32'h2468_ACE1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 13; k++) begin
+      state = next_random(state);
+      old_weights[9*k +: 9] = 9'(int'(state % 201) - 100);
+    end
+    new_weights = ~old_weights;
+    check_latency = 1'b0;
+
+    // presetn alone drops a waiting load, then rst_n alone
+    both_resets_together("both resets before the cut load");
+    load_case_banks();
+    bank_load(entry_line(0, old_weights));
+    bank_load(entry_line(5, old_weights));
+    bank_settle();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    start_on_slow_tile(0, new_weights, "the cut load");
+    cut_by_presetn("cut load");
+    if (tiles_done == tiles_posted) note_error("cut load: the tile ended before presetn was checked");
+    wait_tiles(tiles_posted, "tile through presetn alone");
+    wb_every = 0;
+    poll_register(STATUS_REG, STATUS_BITS, BANK_CUT, 10, "cut load: STATUS after the tile");
+    pulse_resets(1'b1, 1'b0, 0);
+    repeat (10) @(posedge pclk);
+    poll_register(STATUS_REG, MAIN_RESET, 32'h0, 6, "cut load: STATUS.MAIN_RESET after rst_n alone");
+    expect_flags(BANK_CUT, 32'h0, "cut load, then rst_n alone");
+    bank_load(entry_line(0, old_weights));
+    bank_settle();
+    poll_register(STATUS_REG, BANK_CUT, 32'h0, 6, "cut load: STATUS.BANK_CUT after a completed load");
+
+    // rst_n alone drops a waiting load, then presetn alone
+    both_resets_together("both resets before the aborted load");
+    load_case_banks();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    start_on_slow_tile(5, new_weights, "the aborted load");
+    aborted_by_main_reset(5, "aborted load");
+    repeat (8) @(posedge pclk);
+    expect_register(ERROR_REG, ERROR_BITS, BANK_ABORT, "aborted load: ERROR after rst_n alone");
+    expect_register(BANK_CTRL_REG, 32'h1, 32'h0, "aborted load: BANK_CTRL after rst_n alone");
+    poll_register(STATUS_REG, MAIN_RESET, 32'h0, 6, "aborted load: STATUS.MAIN_RESET after rst_n alone");
+    while ($realtime < main_release_ns + 200.0) @(posedge pclk);
+    pulse_resets(1'b0, 1'b1, 0);
+    repeat (8) @(posedge pclk);
+    expect_flags(32'h0, BANK_ABORT, "aborted load, then presetn alone");
+    apb_write(ERROR_REG, BANK_ABORT, 1'b0);
+    expect_register(ERROR_REG, ERROR_BITS, 32'h0, "aborted load: ERROR after writing 1 to BANK_ABORT");
+
+    // both flags set, then both resets together
+    bank_load(entry_line(5, old_weights));
+    bank_settle();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    start_on_slow_tile(0, new_weights, "both flags");
+    cut_by_presetn("both flags");
+    stage_bank_line(entry_line(5, new_weights));
+    apb_write(BANK_CTRL_REG, 32'h1, 1'b0);
+    aborted_by_main_reset(5, "both flags");
+    repeat (10) @(posedge pclk);
+    poll_register(STATUS_REG, MAIN_RESET, 32'h0, 6, "both flags: STATUS.MAIN_RESET after rst_n alone");
+    expect_flags(BANK_CUT, BANK_ABORT, "cut load and aborted load");
+    both_resets_together("both flags, then both resets");
+
+    // the block works again
+    bank_load(entry_line(5, old_weights));
+    bank_settle();
+    write_config(tile_width, tile_height, tile_qset);
+    check_latency = 1'b1;
+    commit_config(1'b1);
+    post_tile();
+    wait_tiles(tiles_posted, "tile after the bank flags");
+    check_after_tile(ACTIVE, case_errors, "after the bank flags");
+  endtask
+
   task automatic note_written(input bit written, input real offset, input string what);
     if (written) begin
       if (first_written_ns < 0.0) first_written_ns = offset;
@@ -2520,6 +2683,7 @@ module reedmace_lr_tb;
     check_latency = 1'b1;
     commit_config(1'b1);
     mid_traffic_resets();
+    bank_flags_through_resets();
 
     // short classified tile for the handshake sweeps
     check_latency = 1'b0;
