@@ -122,8 +122,8 @@ Runs
    * - resets
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
-       while idle (review finding R8), both together, the sweeps below, and
-       the tile start sweeps.
+       while idle (review finding R8), both together, the bank flags through
+       the other reset, the sweeps below, and the tile start sweeps.
    * - errors
      - ``+test=errors +case=small``
      - Register map, out-of-range geometry, a commit while a tile is in
@@ -214,6 +214,7 @@ The first part uses ``small``.
   superblock.
 * Both resets in mid-traffic, with the first access after presetn a write of
   WIDTH.
+* The bank flags through the other reset (below).
 * Test-mode release: with ``test_mode`` high, presetn bypasses its
   synchronizer, so ``apb_pready`` must rise two ``pclk`` edges earlier than
   in functional use. Both releases are timed to the edge.
@@ -276,6 +277,56 @@ the request must have been applied and not aborted. After each experiment
 STATUS must show no tile in flight and nothing pending, and the abort bits are
 cleared by writing 1.
 
+Bank flags through the other reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank load dropped by one reset stays reported through a later reset of the
+other domain alone. ``BANK_CUT`` is kept by rst_n alone and ``BANK_ABORT`` by
+presetn alone, and both resets together clear them. Each part below starts a
+``small`` tile with ``wb_ready`` high one cycle in five and writes a load of
+entry 0 or 5, in all four banks, about 200 ``clk`` cycles after the tile's
+first CDEF transfer, so the load waits for the tile. ``small`` uses quantizer
+set 1 and never reads these entries, so the checks rest on the registers.
+
+* Cut load, then rst_n alone. After presetn alone, STATUS reads BANK_CUT with
+  the tile still busy, and BANK_CTRL reads 0. The tile finishes. Ten
+  ``pclk`` cycles after an rst_n alone, once MAIN_RESET reads 0, STATUS must
+  read 0x20 and ERROR 0x000. A completed load then clears BANK_CUT.
+* Aborted load, then presetn alone. BANK_CTRL reads 1 four ``pclk`` cycles
+  after the write, and ERROR reads 0x100 eight cycles after an rst_n alone.
+  About 20 cycles after that release comes a presetn alone, and eight cycles
+  after it STATUS must read 0x00 and ERROR 0x100. A write of 1 to bit 8 then
+  clears BANK_ABORT.
+* Both flags. A cut load and then, in the same tile, an aborted load leave
+  STATUS at 0x20 and ERROR at 0x100. Both resets then fall together and are
+  held for 43.52 ns, the longer minimum, so that each meets its own minimum
+  while the other is low. STATUS and ERROR must then read 0, and the run
+  commits and checks a ``small`` tile.
+
+The presetn pulses are 40 ns long and the rst_n pulses 43.52 ns. The three
+reads, on the present RTL and on that of commit 4759cfc, where rst_n alone
+cleared BANK_CUT and presetn alone cleared BANK_ABORT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - expected
+     - present RTL
+     - RTL of 4759cfc
+   * - cut load, then rst_n alone
+     - STATUS 20, ERROR 000
+     - STATUS 20, ERROR 000
+     - STATUS 00, ERROR 000
+   * - aborted load, then presetn alone
+     - STATUS 00, ERROR 100
+     - STATUS 00, ERROR 100
+     - STATUS 00, ERROR 000
+   * - cut load and aborted load
+     - STATUS 20, ERROR 100
+     - STATUS 20, ERROR 100
+     - STATUS 00, ERROR 100
+
 Tile start sweeps
 ~~~~~~~~~~~~~~~~~
 
@@ -296,8 +347,8 @@ after the ``pclk`` edge that completes the write. We require:
 * After a commit or bank load, no tile started from three to four periods after
   the write, where the request is pending for certain.
 
-On the present design the last tile with the old outcome starts 1.06 to
-1.30 ns after the write, and the first with the new one about 40 ns after it.
+On the present design the last tile with the old outcome starts 1.14 to
+1.70 ns after the write, and the first with the new one about 40 ns after it.
 
 Errors run
 ~~~~~~~~~~
@@ -718,9 +769,13 @@ What is not checked
   ``scan_en`` is held at 0 and ``scan_out`` is not looked at.
 * Reserved register bits, and writes to read-only registers, whose response
   interface.rst does not give.
-* BANK_ABORT, COMMIT_ABORT and BANK_CUT after both resets together, which
-  interface.rst leaves open. We only check that the entry is whole and that
-  the block works.
+* BANK_ABORT, COMMIT_ABORT and BANK_CUT after the both-resets sweeps, whose
+  presetn rises 3.5 ns before rst_n, so that rst_n is not held for its
+  minimum while presetn is low. There we only check that the entry is whole
+  and that the block works. No commit is dropped before the flag reads
+  above, so they show only that both resets leave COMMIT_ABORT clear.
+* One reset alone within a few ``pclk`` cycles of the other's release. The
+  flag reads above keep the resets at least 20 ``pclk`` cycles apart.
 * Reset pulses shorter than the minimum, and clock periods other than the one
   given.
 * The throughput budget, which is a sign-off goal, and the cycles of
