@@ -17,6 +17,7 @@ module lr_apb_regs (
   // MAIN DOMAIN
   input  logic         clk,              // ungated
   input  logic         rst_n,
+  input  logic         main_reset_pin_n, // rst_n as at the pin
   input  logic         tile_busy,
   input  logic         err_cdef_last,
   input  logic         err_bnd_last,
@@ -152,6 +153,17 @@ module lr_apb_regs (
     .rst_n    (1'b1),
     .async_in (main_in_reset),
     .sync_out (main_reset_seen)
+  );
+
+  // rst_n itself, not main_in_reset, which stays high for several cycles
+  // after the pin rises; an APB reset alone soon after would be taken for both
+  logic main_live_held;
+
+  lr_sync u_sync_main_reset_held (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (main_reset_pin_n),
+    .sync_out (main_live_held)
   );
 
   lr_sync #(
@@ -381,7 +393,7 @@ module lr_apb_regs (
   // outlives an APB reset alone. Only both resets at once clear it.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      if (main_reset_seen) begin
+      if (!main_live_held) begin
         bank_abort <= 1'b0;
       end
     end else if (bank_pending & main_reset_seen) begin

@@ -4,10 +4,11 @@ module reedmace_lr #(
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
+  // Each reset pin also enters the other clock through a plain synchronizer,
+  // for BANK_CUT and BANK_ABORT
+  // verilator lint_off SYNCASYNCNET
   input  logic         rst_n,
   input  logic         pclk,
-  // presetn also enters clk through a plain synchronizer, for BANK_CUT
-  // verilator lint_off SYNCASYNCNET
   input  logic         presetn,
   // verilator lint_on SYNCASYNCNET
   // CDEF STREAM
@@ -143,6 +144,7 @@ module reedmace_lr #(
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
     .rst_n         (rst_tree_main_3),
+    .main_reset_pin_n (rst_n),
     .tile_busy     (tile_busy),
     .err_cdef_last (err_cdef_last),
     .err_bnd_last  (err_bnd_last),

@@ -79,6 +79,13 @@ modes = ["func", "idle"]
 reason = "the main side keeps BANK_CUT through rst_n unless presetn is low too, and reads the pin through a two-stage synchronizer on clk without a reset, since the APB tree stays low for five pclk edges after the pin rises"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_regs.u_sync_main_reset_held.*"]
+modes = ["func", "idle"]
+reason = "the APB side keeps BANK_ABORT through presetn unless rst_n is low too, and reads the pin through a two-stage synchronizer on pclk without a reset, since the main reset flag stays high for several cycles after the pin rises"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
