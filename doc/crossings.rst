@@ -46,8 +46,15 @@ Instance names below are relative to ``u_apb_regs``.
    * - APB reset (last tree level)
      - APB to main
      - level
-     - ``u_main.u_sync_apb_reset``, and ``u_main.u_sync_apb_reset_held``
-       without a reset for ``BANK_CUT``
+     - ``u_main.u_sync_apb_reset``
+   * - ``presetn`` pin, for ``BANK_CUT``
+     - APB to main
+     - level
+     - ``u_main.u_sync_apb_reset_held``
+   * - ``rst_n`` pin, for ``BANK_ABORT``
+     - main to APB
+     - level
+     - ``u_sync_main_reset_held``
    * - main reset flag
      - main to APB
      - level
@@ -69,9 +76,10 @@ Instance names below are relative to ``u_apb_regs``.
      - Gray code, held at its jumps
      - ``u_sync_sb_count``
 
-Every synchronizer input is a flop of the sending domain. The APB-side
-synchronizers have no reset, since they only mirror main-domain state, so the
-status is already right in the first access after ``presetn`` rises.
+Every synchronizer input is a flop of the sending domain, except the two reset
+pins. The APB-side synchronizers have no reset, since they only mirror main-
+domain state, so the status is already right in the first access after
+``presetn`` rises.
 
 Handshakes
 ----------
@@ -156,14 +164,17 @@ cycles, so the held data never changes under a take.
 With both resets, each side is cleared as in its own column. ``BANK_CUT`` and
 ``BANK_ABORT`` survive a reset of either domain alone, since a cut or aborted
 bank load leaves an entry that the driver must load again. Each is cleared in
-a reset only while its own side sees the other domain in reset too. The main
-side sees the APB reset for ``BANK_CUT`` through ``u_sync_apb_reset_held``,
-which has no reset, and the APB side sees the main reset for ``BANK_ABORT``
-through ``u_sync_main_reset``. ``COMMIT_ABORT`` is cleared by ``presetn``. The
-main side is on the ungated clock, so it needs no root gate to run. ``rst_n``
-must stay low for four ``pclk`` periods so that the APB side sees it while the
-request is still high. ``presetn`` must stay low for four ``pclk`` periods so
-that the tree clears the registers.
+a reset only while its own side also sees the other reset's pin low. The main
+side reads ``presetn`` for ``BANK_CUT`` through ``u_sync_apb_reset_held``, and
+the APB side reads ``rst_n`` for ``BANK_ABORT`` through
+``u_sync_main_reset_held``. Both synchronizers have no reset and take the pin,
+not the other domain's tree, which stays in reset for several cycles after its
+pin rises, so a reset alone right after the other's release is not taken for
+both. ``COMMIT_ABORT`` is cleared by ``presetn``. The main side is on the
+ungated clock, so it needs no root gate to run. ``rst_n`` must stay low for
+four ``pclk`` periods so that the APB side sees it while the request is still
+high. ``presetn`` must stay low for four ``pclk`` periods so that the tree
+clears the registers.
 
 APB reset release
 -----------------

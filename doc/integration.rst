@@ -431,9 +431,11 @@ kept. The APB side leaves reset five ``pclk`` edges after
 ``presetn`` rises and holds ``apb_pready`` low until then, so an access in
 the first cycle is answered after up to six wait states.
 
-Both resets together, each held low for its minimum length while the other
-is low, return every register, flag and error bit of both domains to its
-reset value. No reset alone clears ``BANK_CUT`` or ``BANK_ABORT``. In the four-state simulation of the routed
+Both resets together, with both pins low at once for at least four ``pclk``
+periods, return every register, flag and error bit of both domains to its
+reset value. A reset is alone while the other reset's pin is high, also
+right after the other reset rose, and no reset alone clears ``BANK_CUT`` or
+``BANK_ABORT``. In the four-state simulation of the routed
 netlist of ports-flow-2c no control output was unknown in any sample after
 the resets (run signoff-5, ``reset-four-state``).
 

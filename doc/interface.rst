@@ -452,9 +452,10 @@ Resets alone and together
   committed configuration, the main-domain error bits and
   ``ERROR.BANK_ABORT`` are kept.
 * Both resets together return every register, flag and error bit of both
-  domains to its reset value. They are together when each is held low for
-  its minimum length while the other is low. No reset alone clears
-  ``BANK_CUT`` or ``BANK_ABORT``.
+  domains to its reset value. They are together when both pins are low at
+  once for at least four ``pclk`` periods. A reset is alone while the other
+  reset's pin is high, also right after the other reset rose, and no reset
+  alone clears ``BANK_CUT`` or ``BANK_ABORT``.
 * The first access after a reset ends may come in the first cycle of its
   clock. The APB side leaves reset five ``pclk`` edges after ``presetn``
   rises (two synchronizer stages and three tree levels) and answers from the
