@@ -60,18 +60,6 @@ model = ["sim/fakeram_256x128.sv"]
 
 # CROSSINGS
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "idle"]
-reason = "rst_n asserts asynchronously into the main reset synchronizer, which releases it on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-modes = ["func", "idle"]
-reason = "presetn asserts asynchronously into the APB reset synchronizer, which releases it on pclk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["presetn"]
 to = ["u_apb_regs.u_main.u_sync_apb_reset_held.*"]
@@ -84,6 +72,18 @@ from = ["rst_n"]
 to = ["u_apb_regs.u_sync_main_reset_held.*"]
 modes = ["func", "idle"]
 reason = "the APB side keeps BANK_ABORT through presetn unless rst_n is low too, and reads the pin through a two-stage synchronizer on pclk without a reset, since the main reset flag stays high for several cycles after the pin rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "idle"]
+reason = "rst_n asserts asynchronously into the main reset synchronizer, which releases it on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func", "idle"]
+reason = "presetn asserts asynchronously into the APB reset synchronizer, which releases it on pclk"
 
 [[crossing]]
 scheme = "other"
