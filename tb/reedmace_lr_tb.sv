@@ -2393,10 +2393,65 @@ module reedmace_lr_tb;
     forget_entry(entry);
   endtask
 
+  // The first reset is released phase ns after a rising pclk edge, and the second falls gap ns after that release.
+  task automatic reset_after_release(input bit cut, input real gap, input real phase, input logic [116:0] old_weights,
+                                     input logic [116:0] new_weights);
+    string what;
+    real   lead;
+    real   edge_ns;
+    real   release_ns;
+    real   fall_ns;
+    what = cut ? $sformatf("cut load, rst_n alone %0.1f ns after presetn", gap)
+               : $sformatf("aborted load, presetn alone %0.1f ns after rst_n", gap);
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    start_on_slow_tile(cut ? 0 : 5, new_weights, what);
+    if (cut) begin
+      poll_register(STATUS_REG, BANK_PENDING | TILE_BUSY, BANK_PENDING | TILE_BUSY, 4, {what, ": STATUS.BANK_PENDING"});
+    end else begin
+      repeat (4) @(posedge pclk);
+      expect_register(BANK_CTRL_REG, 32'h1, 32'h1, {what, ": BANK_CTRL before rst_n"});
+    end
+    if (tiles_done == tiles_posted) note_error({what, ": the tile ended before the first reset"});
+
+    // first reset, then the other alone
+    lead = phase - (cut ? apb_reset_ns : main_reset_ns);
+    while (lead < 0.0) lead += 10.0;
+    @(posedge pclk);
+    edge_ns = $realtime;
+    #(lead);
+    pulse_resets(!cut, cut, 0);
+    release_ns = cut ? apb_release_ns : main_release_ns;
+    #(gap);
+    fall_ns = $realtime;
+    pulse_resets(cut, !cut, 0);
+    wb_every = 0;
+    if (!cut) forget_entry(5);
+    what = $sformatf("%s (measured %0.2f ns, release %0.2f ns after a pclk edge)", what, fall_ns - release_ns,
+                     release_ns - edge_ns - 10.0 * $floor((release_ns - edge_ns) / 10.0));
+
+    // flag kept, then cleared
+    if (cut) begin
+      repeat (10) @(posedge pclk);
+      poll_register(STATUS_REG, MAIN_RESET, 32'h0, 6, {what, ": STATUS.MAIN_RESET"});
+      expect_flags(BANK_CUT, 32'h0, what);
+      bank_load(entry_line(0, old_weights));
+      bank_settle();
+      poll_register(STATUS_REG, BANK_CUT, 32'h0, 6, {what, ": STATUS.BANK_CUT after a completed load"});
+    end else begin
+      repeat (8) @(posedge pclk);
+      expect_flags(32'h0, BANK_ABORT, what);
+      apb_write(ERROR_REG, BANK_ABORT, 1'b0);
+      expect_register(ERROR_REG, ERROR_BITS, 32'h0, {what, ": ERROR after writing 1 to BANK_ABORT"});
+    end
+  endtask
+
   task automatic bank_flags_through_resets();
     logic [116:0] old_weights;
     logic [116:0] new_weights;
     int unsigned  state;
+    real          gaps [6];
+    real          phases [6];
 
     // Drawn from a state of their own, so that the short tile's picture does not move.
     state = 32'h2468_ACE1;
@@ -2447,6 +2502,15 @@ module reedmace_lr_tb;
     expect_flags(32'h0, BANK_ABORT, "aborted load, then presetn alone");
     apb_write(ERROR_REG, BANK_ABORT, 1'b0);
     expect_register(ERROR_REG, ERROR_BITS, 32'h0, "aborted load: ERROR after writing 1 to BANK_ABORT");
+
+    // one reset alone soon after the other's release
+    gaps = '{0.5, 2.0, 5.0, 10.0, 20.0, 45.0};
+    phases = '{1.37, 6.21, 8.9, 4.4, 7.3, 2.2};
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 6; index++) begin
+      reset_after_release(1'b1, gaps[index], phases[index], old_weights, new_weights);
+      reset_after_release(1'b0, gaps[index], phases[(index + 3) % 6], old_weights, new_weights);
+    end
 
     // both flags set, then both resets together
     bank_load(entry_line(5, old_weights));
