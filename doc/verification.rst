@@ -123,7 +123,8 @@ Runs
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
        while idle (review finding R8), both together, the bank flags through
-       the other reset, the sweeps below, and the tile start sweeps.
+       the other reset, also soon after its release, the sweeps below, and
+       the tile start sweeps.
    * - errors
      - ``+test=errors +case=small``
      - Register map, out-of-range geometry, a commit while a tile is in
@@ -281,8 +282,11 @@ Bank flags through the other reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank load dropped by one reset stays reported through a later reset of the
-other domain alone. ``BANK_CUT`` is kept by rst_n alone and ``BANK_ABORT`` by
-presetn alone, and both resets together clear them. Each part below starts a
+other domain alone. A reset is alone while the other's pin is high, however
+soon after the other's release it falls, and the two are together when both
+pins are low at once for at least four ``pclk`` periods, each also for its own
+minimum. ``BANK_CUT`` is kept by rst_n alone and ``BANK_ABORT`` by presetn
+alone, and both resets together clear them. Each part below starts a
 ``small`` tile with ``wb_ready`` high one cycle in five and writes a load of
 entry 0 or 5, in all four banks, about 200 ``clk`` cycles after the tile's
 first CDEF transfer, so the load waits for the tile. ``small`` uses quantizer
@@ -326,6 +330,105 @@ cleared BANK_CUT and presetn alone cleared BANK_ABORT:
      - STATUS 20, ERROR 100
      - STATUS 20, ERROR 100
      - STATUS 00, ERROR 100
+
+These three parts keep the resets at least 20 ``pclk`` cycles apart. Twelve
+more put the second reset close behind the release of the first, six in each
+order. Each starts its own slow tile and load as above, and the first reset of
+the pair drops the load.
+
+* Order A. presetn alone cuts a load of entry 0, and rst_n falls alone a set
+  gap after presetn rose. Once MAIN_RESET reads 0, at least ten ``pclk``
+  cycles later, STATUS must read 0x20 and ERROR 0x000. A completed load then
+  clears BANK_CUT.
+* Order B. rst_n alone aborts a load of entry 5, and presetn falls alone a set
+  gap after rst_n rose. Eight ``pclk`` cycles after presetn rises, STATUS must
+  read 0x00 and ERROR 0x100. A write of 1 then clears BANK_ABORT.
+
+The gap is taken at the pins, from the rise of the first reset to the fall of
+the second. The six gaps run from less than one ``clk`` period to 45 ns, and
+each part releases the first reset at its own phase after a rising ``pclk``
+edge. At 45 ns the rst_n of order A still falls before the fifth ``pclk`` edge
+after presetn rose (47.8 ns), where the APB side leaves reset. The rst_n of every part drops the tile in flight, so the twelve parts
+add about 10 us of simulated time. The resets run now takes 3.7 s of CPU time
+(2.8 s before).
+
+Each outcome below gives STATUS and ERROR in hex, with the phase of the first
+release in ns after a rising ``pclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap (ns)
+     - A, phase
+     - A, present RTL
+     - A, RTL of 7edc73b
+     - B, phase
+     - B, present RTL
+     - B, RTL of 7edc73b
+   * - 0.5
+     - 1.37
+     - 20, 000
+     - 00, 000
+     - 4.40
+     - 00, 100
+     - 00, 100
+   * - 2
+     - 6.21
+     - 20, 000
+     - 00, 000
+     - 7.30
+     - 00, 100
+     - 00, 100
+   * - 5
+     - 8.90
+     - 20, 000
+     - 00, 000
+     - 2.20
+     - 00, 100
+     - 00, 100
+   * - 10
+     - 4.40
+     - 20, 000
+     - 00, 000
+     - 1.37
+     - 00, 100
+     - 00, 100
+   * - 20
+     - 7.30
+     - 20, 000
+     - 00, 000
+     - 6.21
+     - 00, 100
+     - 00, 100
+   * - 45
+     - 2.20
+     - 20, 000
+     - 00, 000
+     - 8.90
+     - 00, 100
+     - 00, 100
+
+On the RTL of 7edc73b the main side saw presetn through the last level of the
+APB reset tree, which stays low until the fifth ``pclk`` edge after the pin
+rises. An rst_n alone in that window was taken for both resets and cleared
+BANK_CUT, so order A fails there at every gap (``BENCH FAIL: 6 errors``):
+
+.. code-block:: text
+
+   ERROR at 60203.281 ns: cut load, rst_n alone 0.5 ns after presetn (measured 0.50 ns, release 1.37 ns after a pclk edge): STATUS reads 00 and ERROR 000, expected 20 and 000
+   ERROR at 68463.281 ns: cut load, rst_n alone 45.0 ns after presetn (measured 45.00 ns, release 2.20 ns after a pclk edge): STATUS reads 00 and ERROR 000, expected 20 and 000
+
+Order B passes on 7edc73b as well, so its six parts do not tell the two
+versions apart.
+
+A probe copy of the bench, which is not committed, ran both orders at 13 gaps
+from 0 to 45 ns, each at eight phases from 0.3 to 9.7 ns, and order A also at
+every whole gap from 40 to 59 ns. The present RTL kept the flag in all 368
+parts. On 7edc73b order A lost BANK_CUT at every gap up to 1 to 2 ns before
+the fifth ``pclk`` edge after presetn rose (48 ns for a release 0.3 ns after
+an edge, 40 ns for one 8.9 ns after), and order B kept BANK_ABORT in all 104
+parts. We found no gap at which presetn alone cleared BANK_ABORT on either
+RTL.
 
 Tile start sweeps
 ~~~~~~~~~~~~~~~~~
@@ -769,13 +872,23 @@ What is not checked
   ``scan_en`` is held at 0 and ``scan_out`` is not looked at.
 * Reserved register bits, and writes to read-only registers, whose response
   interface.rst does not give.
-* BANK_ABORT, COMMIT_ABORT and BANK_CUT after the both-resets sweeps, whose
-  presetn rises 3.5 ns before rst_n, so that rst_n is not held for its
-  minimum while presetn is low. There we only check that the entry is whole
-  and that the block works. No commit is dropped before the flag reads
-  above, so they show only that both resets leave COMMIT_ABORT clear.
-* One reset alone within a few ``pclk`` cycles of the other's release. The
-  flag reads above keep the resets at least 20 ``pclk`` cycles apart.
+* The flags after the both-resets sweeps. Their pulses hold both pins low at
+  once for 40 ns (four ``pclk`` periods), rst_n for 43.52 ns and presetn for
+  40 ns, so they count as both resets together, with presetn rising 3.52 ns
+  before rst_n. The sweeps check that a bank entry is wholly old or new, that
+  STATUS shows no tile and nothing pending, and that the block works after a
+  fresh commit. They print ERROR and STATUS after every pulse (ERROR 0
+  and STATUS 0x01 in all 40 on the present RTL) but fail on neither. No flag
+  is set before these pulses, so a check there would show only that a pulse
+  of both resets sets none.
+* Flags cleared by both resets, beyond the both-flags part, which holds both
+  pins low for 43.52 ns and releases them at once. No part sets COMMIT_ABORT
+  before both resets, so its clearing by them is not checked.
+* One reset alone at gaps or phases other than the twelve above, and the
+  phase of the second reset against ``clk``, which the bench does not set.
+  The probe above is not part of the bench.
+* Resets that overlap for less than four ``pclk`` periods, which are neither
+  alone nor together.
 * Reset pulses shorter than the minimum, and clock periods other than the one
   given.
 * The throughput budget, which is a sign-off goal, and the cycles of
