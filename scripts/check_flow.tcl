@@ -20,7 +20,19 @@ proc unconstrained_endpoints {} {
   if {$told != [llength $endpoints] || !$clean != ($told > 0)} {
     error "check_setup told $told unconstrained endpoints and listed [llength $endpoints]"
   }
-  return $endpoints
+
+  # check_setup counts only clocked arrivals, so it also lists a register
+  # input reached from a raw reset pin alone, which the SDC bounds with
+  # set_max_delay. An endpoint that the timer times against any check or
+  # path delay is constrained.
+  set unbounded {}
+  foreach endpoint $endpoints {
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin]} { set pin [get_ports -quiet $endpoint] }
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+    lappend unbounded $endpoint
+  }
+  return $unbounded
 }
 
 # Whether a register's clock comes from a clock gate, through the tree's
