@@ -8,10 +8,13 @@ copied. Commit 154b362 stopped holding 107 register bits that only ever hold a
 constant, the 103 points that sign-off's RTL comparison left to random runs in
 run signoff-3 among them (rtl-constants.rst). Commits efe4663 and 285693c
 register every stream port at its pins, because every worst setup path of
-signoff-4 starts at ``cdef_valid`` (ports-1.rst). Any later change needs a
-reason from a report, a review or a failing test.
+signoff-4 starts at ``cdef_valid`` (ports-1.rst). Commits 7edc73b, 5aa3f71
+and cd22271 keep ``BANK_CUT`` and ``BANK_ABORT`` through a reset of the other
+domain alone, because the bench's reads after such a reset came out 0
+(route-6.rst). Any later change needs a reason from a report, a review or a
+failing test.
 
-``signoff.csv`` holds the main figures of run signoff-5, written by ``make
+``signoff.csv`` holds the main figures of run signoff-6, written by ``make
 signoff SIGNOFF_OPTIONS=--record`` (``signoff run ... -j 4 --record``);
 sign-off's record check holds later whole runs to it.
 
@@ -310,3 +313,36 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.692 x 211.680
      - signoff-5.rst
+   * - tile-cycles-1, cycles a superblock against the tile's size (bench, RTL)
+     - 7edc73b
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile-cycles-1.rst
+   * - route-6, the RTL that keeps the bank-load reports through a reset of the other domain
+     - 5c95fa3
+     - final
+     - +6.0 (flow, with the port aim)
+     - 0
+     - 
+     - +11.2
+     - 
+     - 0
+     - 334.584 x 211.680
+     - route-6.rst
+   * - signoff-6, whole sign-off run on the layout of route-6
+     - 6a0bbb3
+     - whole sign-off run, ``--record``
+     - +4.6
+     - 0
+     - 
+     - +6.5 (at FF; +24.3 at SS)
+     - 
+     - 0
+     - 334.584 x 211.680
+     - signoff-6.rst
