@@ -299,6 +299,14 @@ judge two, whose commands failed without the fault:
   those two ``set_max_delay`` lines taken out of a copy of the constraints
   (6 unconstrained endpoints).
 
+The fault check, run again the same way on commit 34b2f6e with the gate
+mended, caught 15 of 16 in 901 s. ``views_liberty_delay_short`` still
+cannot be judged, since ``make views-recheck-timing`` fails without it.
+
+The CI dry run of commit 34b2f6e (a clean clone, an empty home folder)
+passed all ten steps in 1,229 s, and its flow rebuilt route-6 with the same
+6_final.def SHA-256 (6660a345...).
+
 Not run
 -------
 
