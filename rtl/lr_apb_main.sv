@@ -2,6 +2,7 @@
 module lr_apb_main (
   input  logic         clk,              // ungated
   input  logic         rst_n,
+  input  logic         main_reset_pin_n, // rst_n as at the pin
   // FROM THE APB DOMAIN
   input  logic         apb_rst_n,        // APB reset tree output
   input  logic         apb_reset_pin_n,  // presetn as at the pin
@@ -57,14 +58,37 @@ module lr_apb_main (
     .sync_out (apb_live)
   );
 
-  // presetn itself, not the APB tree, which stays low for five pclk edges
-  // after the pin rises; a main reset alone soon after would be taken for both
+  // Both reset pins, each through two stages without a reset, so that the
+  // two are seen with the same delay. The reset trees stay low for five
+  // edges after their pins rise, and a reset alone that falls within them
+  // would otherwise be taken for both resets.
+  logic main_live_held;
+
   lr_sync u_sync_apb_reset_held (
     .clk      (clk),
     .rst_n    (1'b1),
     .async_in (apb_reset_pin_n),
     .sync_out (apb_live_held)
   );
+
+  lr_sync u_sync_own_reset_held (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (main_reset_pin_n),
+    .sync_out (main_live_held)
+  );
+
+  // Both pins seen low on two edges in a row. Two lone resets, one falling
+  // after the other rose, overlap here on one edge at most, when a first
+  // stage resolves late.
+  logic resets_low_held;
+  logic resets_together;
+
+  always_ff @(posedge clk) begin
+    resets_low_held <= !main_live_held & !apb_live_held;
+  end
+
+  assign resets_together = resets_low_held & !main_live_held & !apb_live_held;
 
   lr_sync u_sync_run (
     .clk      (clk),
@@ -230,11 +254,11 @@ module lr_apb_main (
   end
 
   // A cut bank load leaves the entry with coefficients that the driver did
-  // not ask for, so its report outlives a main reset alone. Only both resets
-  // at once clear it.
+  // not ask for, so its report outlives a reset of either domain alone. Only
+  // both resets at once clear it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (!apb_live_held) begin
+      if (resets_together) begin
         bank_cut <= 1'b0;
       end
     end else if (bank_apply) begin

@@ -85,6 +85,7 @@ module lr_apb_regs (
     .rst_n          (rst_n),
     .apb_rst_n      (prst_n),
     .apb_reset_pin_n (apb_reset_pin_n),
+    .main_reset_pin_n (main_reset_pin_n),
     .run            (run),
     .commit_request (commit_request),
     .bank_request   (bank_request),
@@ -155,9 +156,12 @@ module lr_apb_regs (
     .sync_out (main_reset_seen)
   );
 
-  // rst_n itself, not main_in_reset, which stays high for several cycles
-  // after the pin rises; an APB reset alone soon after would be taken for both
+  // Both reset pins, each through two stages without a reset, so that the
+  // two are seen with the same delay. The reset trees stay low for five
+  // edges after their pins rise, and a reset alone that falls within them
+  // would otherwise be taken for both resets.
   logic main_live_held;
+  logic apb_live_held;
 
   lr_sync u_sync_main_reset_held (
     .clk      (pclk),
@@ -165,6 +169,25 @@ module lr_apb_regs (
     .async_in (main_reset_pin_n),
     .sync_out (main_live_held)
   );
+
+  lr_sync u_sync_own_reset_held (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (apb_reset_pin_n),
+    .sync_out (apb_live_held)
+  );
+
+  // Both pins seen low on two edges in a row. Two lone resets, one falling
+  // after the other rose, overlap here on one edge at most, when a first
+  // stage resolves late.
+  logic resets_low_held;
+  logic resets_together;
+
+  always_ff @(posedge pclk) begin
+    resets_low_held <= !main_live_held & !apb_live_held;
+  end
+
+  assign resets_together = resets_low_held & !main_live_held & !apb_live_held;
 
   lr_sync #(
     .WIDTH (3)
@@ -390,10 +413,10 @@ module lr_apb_regs (
   end
 
   // An aborted bank load may have left the entry as it was, so its report
-  // outlives an APB reset alone. Only both resets at once clear it.
+  // outlives a reset of either domain alone. Only both resets at once clear it.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      if (!main_live_held) begin
+      if (resets_together) begin
         bank_abort <= 1'b0;
       end
     end else if (bank_pending & main_reset_seen) begin

@@ -64,14 +64,28 @@ scheme = "synchroniser"
 from = ["presetn"]
 to = ["u_apb_regs.u_main.u_sync_apb_reset_held.*"]
 modes = ["func", "idle"]
-reason = "the main side keeps BANK_CUT through rst_n unless presetn is low too, and reads the pin through a two-stage synchronizer on clk without a reset, since the APB tree stays low for five pclk edges after the pin rises"
+reason = "the main side clears BANK_CUT in a reset only while both reset pins are seen low on two clk edges in a row, and reads presetn through a two-stage synchronizer on clk without a reset, since the APB tree stays low for five pclk edges after the pin rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_regs.u_main.u_sync_own_reset_held.*"]
+modes = ["func", "idle"]
+reason = "the main side reads its own rst_n pin through a two-stage synchronizer on clk without a reset, beside presetn's, so that the two pins are compared with the same delay and not through the main tree, which stays low for five clk edges after the pin rises"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_apb_regs.u_sync_main_reset_held.*"]
 modes = ["func", "idle"]
-reason = "the APB side keeps BANK_ABORT through presetn unless rst_n is low too, and reads the pin through a two-stage synchronizer on pclk without a reset, since the main reset flag stays high for several cycles after the pin rises"
+reason = "the APB side clears BANK_ABORT in a reset only while both reset pins are seen low on two pclk edges in a row, and reads rst_n through a two-stage synchronizer on pclk without a reset, since the main reset flag stays high for several cycles after the pin rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_apb_regs.u_sync_own_reset_held.*"]
+modes = ["func", "idle"]
+reason = "the APB side reads its own presetn pin through a two-stage synchronizer on pclk without a reset, beside rst_n's, so that the two pins are compared with the same delay and not through the APB tree, which stays low for five pclk edges after the pin rises"
 
 [[crossing]]
 scheme = "reset"
