@@ -309,8 +309,11 @@ The Liberty models give the block's timing at each port as the top's timer
 sees it, from the clock pin and with the block's own clock tree inside. A
 setup or hold figure is counted from the edge at the clock pin, so a large
 hold and a negative setup at the stream ports reflect the latency of the
-tree. The models carry no derate and no clock uncertainty, and only
-``func`` is modelled.
+tree. The delay arcs and clock tree paths carry no derate. Each setup and
+hold table holds the block's derated check divided by the check derate of
+the ``func`` SDC (1.05 on setup, 1.0 on hold), so that a top which applies
+that SDC's derates reads the block's own figure. No table carries clock
+uncertainty, and only ``func`` is modelled.
 
 .. include:: integration/timing_clocks.rst
 
@@ -805,8 +808,8 @@ note are made from them.
      - ``reedmace_lr.SS.lib``, ``reedmace_lr.FF.lib``, committed
      - 1.0 MB each
      - SS and FF, ``func``
-     - SRAM paths from the typical view with their 10% derate, and no
-       other derate or clock uncertainty
+     - SRAM paths from the typical view with their 10% derate, setup and
+       hold tables divided by the check derates, and no clock uncertainty
    * - SDC
      - ``reedmace_lr.func.sdc``, ``reedmace_lr.idle.sdc``,
        ``reedmace_lr.shift.sdc``, committed
@@ -857,10 +860,15 @@ holds, without rebuilding any view, and fails if a view is missing.
 
 The top must note the following when it uses the views:
 
-* The Liberty models carry no OCV derate and no clock uncertainty. The top
-  must apply its own, which for the block were a 5% derate (0.95 early,
-  1.05 late, 1.05 on checks) and 20 ps of setup and 8 ps of hold
-  uncertainty.
+* The Liberty models' delay arcs carry no OCV derate, and no table carries
+  clock uncertainty. The top must apply its own, which for the block were a
+  5% derate (0.95 early, 1.05 late, 1.05 on checks) and 20 ps of setup and
+  8 ps of hold uncertainty.
+* The setup and hold tables hold the block's derated checks, divided by the
+  block's check derates (1.05 on setup, 1.0 on hold). A top with another
+  check derate reads them scaled by the ratio of its derate to the
+  block's. The pulse widths and minimum periods carry the block's derates,
+  which no top applies again.
 * The models' clock tree paths count only with propagated clocks, so the
   top must time with propagated clocks.
 * In the SDC views every ``set_driving_cell`` names the cell without its

@@ -113,9 +113,12 @@ $(VIEW).%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/common.sdc $
 $(VIEWS_WORK)/func.model.sdc: $(VIEW).func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
+# The writer puts the SDC's derates into each check, and a top applies the
+# check derate again, so the setup and hold tables are divided by it.
 $(VIEW).%.lib: $(VIEW).%.spef $(VIEWS_WORK)/func.model.sdc $(VIEWS_DIGEST) scripts/views_model.tcl \
-  tools/timing_tables.tcl scripts/views_header.py
+  scripts/views_model.py tools/timing_tables.tcl scripts/views_header.py
 	$(call views_layout,views_model,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/func.model.sdc,$(VIEWS_WORK)/model_$*.log)
+	python3 scripts/views_model.py $@ --sdc $(VIEWS_WORK)/func.model.sdc || (rm -f $@; exit 1)
 	$(call views_header,$@)
 
 # HEADERS

@@ -743,9 +743,11 @@ def headers(args):
                   f"Written from the routed design with its {corner} SPEF, mode func, in a session with only {corner}",
                   "loaded, from the func SDC without its set_driving_cell lines. The SRAM fakeram_256x128 has one",
                   "(typical) Liberty view, used at every corner, with the SDC's 10% derate on its instances.",
-                  "The arcs carry no derate and no clock uncertainty: the top applies the SDC's (5% on cells,",
-                  "20 ps setup and 8 ps hold). Output arcs count from the clock port with the block's tree, which",
-                  "the top's timer adds through the clock tree path groups only with propagated clocks.",
+                  "Delay arcs carry no derate, and no table carries clock uncertainty: the top applies the SDC's",
+                  "(5% on cells, 20 ps setup and 8 ps hold). Setup and hold tables hold the derated checks divided",
+                  "by the SDC's check derates, which the top applies again. Output arcs count from the clock port",
+                  "with the block's tree, which the top's timer adds through the clock tree path groups only with",
+                  "propagated clocks.",
                   "Mode shift is not modelled: integration times the scan ports from the shift SDC."]
         write_excerpt(folder, f"liberty_{corner}.txt", lines)
 
