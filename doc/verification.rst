@@ -123,8 +123,9 @@ Runs
      - ``+test=resets +case=small``
      - Each reset alone in mid-traffic, rst_n with ``wb_ready`` held low and
        while idle (review finding R8), both together, the bank flags through
-       the other reset, also soon after its release, the sweeps below, and
-       the tile start sweeps.
+       the other reset, also soon after its release, the flag's own reset
+       again soon after the other's release, the sweeps below, and the tile
+       start sweeps.
    * - errors
      - ``+test=errors +case=small``
      - Register map, out-of-range geometry, a commit while a tile is in
@@ -349,7 +350,7 @@ the second. The six gaps run from less than one ``clk`` period to 45 ns, and
 each part releases the first reset at its own phase after a rising ``pclk``
 edge. At 45 ns the rst_n of order A still falls before the fifth ``pclk`` edge
 after presetn rose (47.8 ns), where the APB side leaves reset. The rst_n of every part drops the tile in flight, so the twelve parts
-add about 10 us of simulated time. The resets run now takes 3.7 s of CPU time
+add about 10 us of simulated time. The resets run then took 3.7 s of CPU time
 (2.8 s before).
 
 Each outcome below gives STATUS and ERROR in hex, with the phase of the first
@@ -430,6 +431,139 @@ an edge, 40 ns for one 8.9 ns after), and order B kept BANK_ABORT in all 104
 parts. We found no gap at which presetn alone cleared BANK_ABORT on either
 RTL.
 
+Orders C and D bring back the reset that dropped the load, alone, soon after
+a reset of the other domain alone. Each of their parts first holds both
+resets low together for 43.52 ns, loads every bank line of ``small`` and
+entries 0 and 5, and commits with ``RUN`` (CTRL 0x101). It then starts the
+slow tile and writes the load as above, and BANK_CTRL must read 1 four
+``pclk`` cycles later.
+
+* Order C. presetn alone cuts a load of entry 0, and STATUS must read
+  BANK_CUT with the tile still busy. rst_n alone then drops the tile, and
+  presetn falls alone again a set gap after rst_n rose. Ten ``pclk`` cycles
+  after that presetn rises, STATUS must read 0x20 and ERROR 0x000. A
+  completed load then clears BANK_CUT.
+* Order D. rst_n alone aborts a load of entry 5, and ERROR must read 0x100
+  eight ``pclk`` cycles after its release. presetn alone follows, and rst_n
+  falls alone again a set gap after presetn rose. Ten ``pclk`` cycles after
+  that rst_n rises, ERROR must read 0x100 and then STATUS 0x00. A write of 1
+  then clears BANK_ABORT.
+
+The first presetn of order C and the middle pulse of both orders last up to
+2 ns longer than their minimum. The extra length is drawn from a generator
+state of its own, seeded by ``+seed``, and moves the middle release against
+the clock of the domain that keeps the flag (``clk`` for BANK_CUT, ``pclk``
+for BANK_ABORT). The other pulses have exactly the minimum length. We chose
+the gaps to cross the window after the middle release in which the RTL of
+84d7746 took the returning reset for both resets, with points on both sides
+of its end. The outcomes give STATUS and ERROR in hex, on the present RTL
+(96d5643) and on that of 84d7746, with the phases of the Verilator runs.
+
+Order C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap (ns)
+     - release after a ``clk`` edge (ns)
+     - RTL of 96d5643
+     - RTL of 84d7746
+   * - 0.3
+     - 0.31
+     - 20, 000
+     - 00, 000
+   * - 0.7
+     - 0.54
+     - 20, 000
+     - 00, 000
+   * - 1.0
+     - 0.32
+     - 20, 000
+     - 00, 000
+   * - 1.2
+     - 0.54
+     - 20, 000
+     - 00, 000
+   * - 1.8
+     - 0.42
+     - 20, 000
+     - 20, 000
+   * - 2.5
+     - 0.37
+     - 20, 000
+     - 20, 000
+   * - 30
+     - 0.36
+     - 20, 000
+     - 20, 000
+   * - 45
+     - 0.18
+     - 20, 000
+     - 20, 000
+
+Order D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap (ns)
+     - release after a ``pclk`` edge (ns)
+     - RTL of 96d5643
+     - RTL of 84d7746
+   * - 0.3
+     - 5.99
+     - 00, 100
+     - 00, 000
+   * - 2
+     - 6.18
+     - 00, 100
+     - 00, 000
+   * - 5
+     - 6.73
+     - 00, 100
+     - 00, 000
+   * - 10
+     - 5.26
+     - 00, 100
+     - 00, 000
+   * - 18
+     - 6.81
+     - 00, 100
+     - 00, 000
+   * - 22
+     - 6.51
+     - 00, 100
+     - 00, 000
+   * - 25
+     - 5.71
+     - 00, 100
+     - 00, 100
+   * - 30
+     - 5.52
+     - 00, 100
+     - 00, 100
+   * - 45
+     - 5.53
+     - 00, 100
+     - 00, 100
+
+On 84d7746 order C lost BANK_CUT at gaps up to 1.2 ns and order D lost
+BANK_ABORT up to 22 ns, and the run ended with ``BENCH FAIL: 10 errors``, all
+of them in these two orders:
+
+.. code-block:: text
+
+   ERROR at 83463.281 ns: cut load, presetn alone again 0.3 ns after rst_n alone (release 0.31 ns after a clk edge): STATUS reads 00 and ERROR 000, expected 20 and 000
+   ERROR at 267783.281 ns: aborted load, rst_n alone again 22.0 ns after presetn alone (release 6.51 ns after a pclk edge): STATUS reads 00 and ERROR 000, expected 00 and 100
+
+On 96d5643 every part keeps its flag and the resets run passes. The end of
+each window moves with the phase of the middle release, so at another seed
+the gaps next to it (1.8 ns in order C, 25 ns in order D) may fall on either
+side. The 17 parts add 241 us of simulated time, and the resets run now
+takes 7 to 9 s of CPU time in Verilator, depending on the machine's load
+(4.0 s before them). The four-state simulator passes the resets run with
+them as well.
+
 Tile start sweeps
 ~~~~~~~~~~~~~~~~~
 
@@ -450,8 +584,10 @@ after the ``pclk`` edge that completes the write. We require:
 * After a commit or bank load, no tile started from three to four periods after
   the write, where the request is pending for certain.
 
-On the present design the last tile with the old outcome starts 1.14 to
-1.70 ns after the write, and the first with the new one about 40 ns after it.
+On the present design the last tile with the old outcome starts 1.18 to
+1.74 ns after the write, and the first with the new one about 40 ns after it.
+These times move with the phase of ``clk`` against ``pclk`` when the sweeps
+begin, which changes whenever an earlier part of the run changes length.
 
 Errors run
 ~~~~~~~~~~
@@ -884,8 +1020,9 @@ What is not checked
 * Flags cleared by both resets, beyond the both-flags part, which holds both
   pins low for 43.52 ns and releases them at once. No part sets COMMIT_ABORT
   before both resets, so its clearing by them is not checked.
-* One reset alone at gaps or phases other than the twelve above, and the
-  phase of the second reset against ``clk``, which the bench does not set.
+* One reset alone at gaps or phases other than those of orders A to D, and
+  the phase of the second reset of orders A and B against ``clk``, which the
+  bench does not set.
   The probe above is not part of the bench.
 * Resets that overlap for less than four ``pclk`` periods, which are neither
   alone nor together.

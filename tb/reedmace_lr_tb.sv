@@ -77,10 +77,12 @@ module reedmace_lr_tb;
   logic presetn = 1'b0;
   int   cycle = 0;
   real  clk_rise_ns = 0.0;
+  real  pclk_rise_ns = 0.0;
   real  main_release_ns = 0.0;
   real  apb_release_ns = 0.0;
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge pclk) pclk_rise_ns = $realtime;
 
   // PORTS
   logic         cdef_valid = 1'b0;
@@ -230,6 +232,7 @@ module reedmace_lr_tb;
   int unsigned prm_random = 3;
   int unsigned wb_random = 4;
   int unsigned test_random = 5;
+  int unsigned flag_random = 6;            // reset widths around the bank flags
   int          stream_epoch = 0;           // counts stream restarts
   int          cdef_stamp [0:CDEF_MAX-1];
   int          cdef_stamp_tile [0:CDEF_MAX-1];
@@ -2355,11 +2358,13 @@ module reedmace_lr_tb;
     repeat (200) @(posedge clk);
   endtask
 
-  task automatic expect_flags(input logic [31:0] status, input logic [31:0] error_bits, input string what);
+  task automatic expect_flags(input logic [31:0] status, input logic [31:0] error_bits, input string what,
+                              input bit error_first = 1'b0);
     logic [31:0] status_seen;
     logic [31:0] error_seen;
+    if (error_first) apb_read(ERROR_REG, error_seen);
     apb_read(STATUS_REG, status_seen);
-    apb_read(ERROR_REG, error_seen);
+    if (!error_first) apb_read(ERROR_REG, error_seen);
     status_seen &= STATUS_BITS;
     error_seen &= ERROR_BITS;
     $display("%s: STATUS %h, ERROR %h", what, status_seen[7:0], error_seen[11:0]);
@@ -2446,12 +2451,97 @@ module reedmace_lr_tb;
     end
   endtask
 
+  // SAME RESET AGAIN
+  function automatic real extra_width();
+    flag_random = next_random(flag_random);
+    return 0.001 * (flag_random % 2001);
+  endfunction
+
+  task automatic reset_alone(input bit main, input real width);
+    if (main) begin
+      rst_n = 1'b0;
+      main_reset_starts();
+      #(width);
+      rst_n = 1'b1;
+      main_release_ns = $realtime;
+    end else begin
+      presetn = 1'b0;
+      apb_reset_starts();
+      #(width);
+      presetn = 1'b1;
+      apb_release_ns = $realtime;
+    end
+  endtask
+
+  // The reset that dropped the load comes again, alone, gap ns after the other reset alone rose. The middle reset
+  // is up to 2 ns longer than its minimum, which moves its release against the clock that samples it.
+  task automatic reset_again_after_other(input bit cut, input real gap, input logic [116:0] old_weights,
+                                         input logic [116:0] new_weights);
+    string what;
+    int    entry;
+    real   phase;
+    string clock_name;
+    entry = cut ? 0 : 5;
+    clock_name = cut ? "clk" : "pclk";
+    what = cut ? $sformatf("cut load, presetn alone again %0.1f ns after rst_n alone", gap)
+               : $sformatf("aborted load, rst_n alone again %0.1f ns after presetn alone", gap);
+
+    // clean start
+    both_resets_together({what, ": both resets first"});
+    load_case_banks();
+    bank_load(entry_line(0, old_weights));
+    bank_load(entry_line(5, old_weights));
+    bank_settle();
+    write_config(tile_width, tile_height, tile_qset);
+    commit_config(1'b1);
+    start_on_slow_tile(entry, new_weights, what);
+    repeat (4) @(posedge pclk);
+    expect_register(BANK_CTRL_REG, 32'h1, 32'h1, {what, ": BANK_CTRL while the tile is in flight"});
+    if (tiles_done == tiles_posted) note_error({what, ": the tile ended before the first reset"});
+
+    // flag set by the first reset
+    if (cut) begin
+      reset_alone(1'b0, apb_reset_ns + extra_width());
+      poll_register(STATUS_REG, BANK_CUT | BANK_PENDING | TILE_BUSY, BANK_CUT | TILE_BUSY, 6,
+                    {what, ": STATUS after the first presetn"});
+    end else begin
+      reset_alone(1'b1, main_reset_ns);
+      wb_every = 0;
+      forget_entry(5);
+      repeat (8) @(posedge pclk);
+      expect_register(ERROR_REG, ERROR_BITS, BANK_ABORT, {what, ": ERROR after the first rst_n"});
+    end
+
+    // the other reset, then the first again
+    reset_alone(cut, (cut ? main_reset_ns : apb_reset_ns) + extra_width());
+    phase = $realtime - (cut ? clk_rise_ns : pclk_rise_ns);
+    #(gap);
+    reset_alone(!cut, cut ? apb_reset_ns : main_reset_ns);
+    wb_every = 0;
+    what = $sformatf("%s (release %0.2f ns after a %s edge)", what, phase, clock_name);
+
+    // flag kept, then cleared
+    repeat (10) @(posedge pclk);
+    if (cut) begin
+      expect_flags(BANK_CUT, 32'h0, what);
+      bank_load(entry_line(0, old_weights));
+      bank_settle();
+      poll_register(STATUS_REG, BANK_CUT, 32'h0, 6, {what, ": STATUS.BANK_CUT after a completed load"});
+    end else begin
+      expect_flags(32'h0, BANK_ABORT, what, 1'b1);
+      apb_write(ERROR_REG, BANK_ABORT, 1'b0);
+      expect_register(ERROR_REG, ERROR_BITS, 32'h0, {what, ": ERROR after writing 1 to BANK_ABORT"});
+    end
+  endtask
+
   task automatic bank_flags_through_resets();
     logic [116:0] old_weights;
     logic [116:0] new_weights;
     int unsigned  state;
     real          gaps [6];
     real          phases [6];
+    real          cut_gaps [8];
+    real          abort_gaps [9];
 
     // Drawn from a state of their own, so that the short tile's picture does not move.
     state = 32'h2468_ACE1;
@@ -2511,6 +2601,14 @@ module reedmace_lr_tb;
       reset_after_release(1'b1, gaps[index], phases[index], old_weights, new_weights);
       reset_after_release(1'b0, gaps[index], phases[(index + 3) % 6], old_weights, new_weights);
     end
+
+    // the first reset again, soon after the other's release
+    cut_gaps = '{0.3, 0.7, 1.0, 1.2, 1.8, 2.5, 30.0, 45.0};
+    abort_gaps = '{0.3, 2.0, 5.0, 10.0, 18.0, 22.0, 25.0, 30.0, 45.0};
+    /*verilator unroll_disable*/
+    foreach (cut_gaps[index]) reset_again_after_other(1'b1, cut_gaps[index], old_weights, new_weights);
+    /*verilator unroll_disable*/
+    foreach (abort_gaps[index]) reset_again_after_other(1'b0, abort_gaps[index], old_weights, new_weights);
 
     // both flags set, then both resets together
     bank_load(entry_line(5, old_weights));
@@ -2957,6 +3055,7 @@ module reedmace_lr_tb;
     prm_random = 32'h3456_789A ^ seed;
     wb_random = 32'h4567_89AB ^ seed;
     test_random = 32'h5678_9ABC ^ seed;
+    flag_random = 32'h6789_ABCD ^ seed;
     for (int mode = 0; mode < 4; mode++) begin
       latency_count[mode] = 0;
       latency_low[mode] = NEVER;
