@@ -55,6 +55,14 @@ Instance names below are relative to ``u_apb_regs``.
      - main to APB
      - level
      - ``u_sync_main_reset_held``
+   * - ``rst_n`` pin, for ``BANK_CUT``
+     - pin to main
+     - level
+     - ``u_main.u_sync_own_reset_held``
+   * - ``presetn`` pin, for ``BANK_ABORT``
+     - pin to APB
+     - level
+     - ``u_sync_own_reset_held``
    * - main reset flag
      - main to APB
      - level
@@ -163,14 +171,26 @@ cycles, so the held data never changes under a take.
 
 With both resets, each side is cleared as in its own column. ``BANK_CUT`` and
 ``BANK_ABORT`` survive a reset of either domain alone, since a cut or aborted
-bank load leaves an entry that the driver must load again. Each is cleared in
-a reset only while its own side also sees the other reset's pin low. The main
-side reads ``presetn`` for ``BANK_CUT`` through ``u_sync_apb_reset_held``, and
-the APB side reads ``rst_n`` for ``BANK_ABORT`` through
-``u_sync_main_reset_held``. Both synchronizers have no reset and take the pin,
-not the other domain's tree, which stays in reset for several cycles after its
-pin rises, so a reset alone right after the other's release is not taken for
-both. ``COMMIT_ABORT`` is cleared by ``presetn``. The main side is on the
+bank load leaves an entry that the driver must load again. Each side tells
+both resets from one by the two pins, not by the reset trees. The trees stay
+low for five edges after their pins rise, so a reset alone that falls within
+them would look like both resets. Each side reads both pins through
+synchronizers of the same depth and without a reset:
+
+* the main side reads ``rst_n`` through ``u_sync_own_reset_held`` and
+  ``presetn`` through ``u_sync_apb_reset_held``, both on ``clk``
+* the APB side reads ``presetn`` through ``u_sync_own_reset_held`` and
+  ``rst_n`` through ``u_sync_main_reset_held``, both on ``pclk``
+
+A flag is cleared in its own domain's reset only when both synchronized pins
+have been low on two edges in a row (``resets_low_held`` and the present
+edge). When one reset rises before the other falls, the two outputs overlap on
+one edge at most, where a first stage resolves late, so two lone resets never
+clear a flag, whatever the gap between them. Both pins low at once for four
+``pclk`` periods give at least three such ``pclk`` edges, and many more
+``clk`` edges, so both resets together always clear both flags.
+
+``COMMIT_ABORT`` is cleared by ``presetn``. The main side is on the
 ungated clock, so it needs no root gate to run. ``rst_n`` must stay low for
 four ``pclk`` periods so that the APB side sees it while the request is still
 high. ``presetn`` must stay low for four ``pclk`` periods so that the tree
