@@ -7,6 +7,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 
+# WRITEBACK READY PATHS
+source flow/writeback_paths.tcl
+
 # ECO
 # Setup and hold are repaired on extracted parasitics of the routed design,
 # and the touched nets are routed again.
