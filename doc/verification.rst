@@ -1000,6 +1000,44 @@ in test only.
      - fail: ``input port cdef_valid via _3757_.A``; the other three ports
        pass
 
+Reset pin proofs
+----------------
+
+The bench cannot show what a synchronizer does when its first stage
+samples a pin that is changing, and two lone resets only stay apart at the
+flags' clears through that. ``make proof-reset-pins`` proves both clears by
+k-induction in SymbiYosys with Yices (``formal/reset_pins/``), with the RTL of
+``lr_apb_main`` and of ``lr_apb_regs`` copied from ``rtl/``. In the harness
+each first stage of a pin synchronizer may take the old or the new value
+when the pin changes, a pin holds for at least three edges after a change,
+and the domain's own reset tree is free (lone resets) or low while its pin
+was low at any of the last five edges (both resets). The APB harness drives
+``pclk`` and ``clk`` from one clock. The clear of ``BANK_ABORT`` reads only
+registers on ``pclk``, so this does not change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - what it shows
+     - result
+   * - ``main_alone``, ``apb_alone``
+     - with the pins never low at once, ``BANK_CUT`` (main side) and
+       ``BANK_ABORT`` (APB side) never clear under their own tree's reset
+     - PASS, k-induction at depth 8, under 1 s each
+   * - ``main_together``, ``apb_together``
+     - both pins low on four edges in a row clear the flag by the next edge
+     - PASS, k-induction at depth 8, under 1 s each
+
+The target then runs two variants that must fail, each on a copy of the RTL
+written with sed. Without ``resets_low_held`` in ``resets_together`` both
+lone-reset tasks fail at step 5 (a late first stage lets two lone resets
+overlap on one edge), and with a clear that never fires both joint-reset
+tasks fail. Any other outcome, a time-out included, fails the target. The
+whole target takes about 6 s. Four edges of ``pclk`` are what four ``pclk``
+periods of both pins low give at least, and ``clk`` has more than five times
+as many.
+
 What is not checked
 -------------------
 
