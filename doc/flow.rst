@@ -41,8 +41,9 @@ Stages
      - ``flow/route.tcl``
      - ``5_2_route``: detailed route, router clean-up
    * - ``make eco``
-     - ``flow/eco.tcl``
-     - ``5_3_eco``: setup and hold repair on extracted wires, rerouted
+     - ``flow/eco.tcl``, ``flow/writeback_paths.tcl``
+     - ``5_3_eco``: the writeback slice's edits, setup and hold repair on
+       extracted wires, rerouted
    * - ``make final``
      - ``flow/final.tcl``
      - ``6_final``: fill, router check, final DEF and netlist
@@ -216,7 +217,16 @@ failed for want of room (run route-1). The repair on global routes runs at
 high effort. On the same tree, that took the worst slack from -35.8 to
 -15.2 ps and closed the stream-port paths from ``cdef_valid`` into the
 window unit, which run route-3 had left 21 ps short (runs/route-4.rst). The ECO stage extracts the routed
-design, repairs setup and hold, and reroutes what changed. ASAP7's
+design, repairs setup and hold, and reroutes what changed.
+
+Ahead of that repair, flow/writeback_paths.tcl edits the routed layout of
+run route-7, whose tree clocked the writeback slice early and whose repair
+left ``wb_ready``'s paths 6.4 ps short of the port aim. It splits the slice's
+select buffer ``rebuffer5790`` in two by location and makes the slice's six
+leaf clock buffers one size weaker, which delays its registers by about
+10 ps at SS (runs/route-7.rst). It names instances of that synthesis and
+stops with an error where they differ, so a change of the RTL or of
+synthesis needs it looked at again. ASAP7's
 technology LEF states no antenna rules, so ``check_antennas`` runs at each
 routing stage and finds nothing to repair. Fill cells of all three Vt
 flavours follow the route, and the router's check runs once more on the
