@@ -1,7 +1,8 @@
 # Run from eco.tcl on the routed layout of route-7, before its repair. On that
-# layout the tree clocks the writeback slice's registers about 35 ps ahead of
-# the mean arrival that the port budgets count from (21 ps on route-6), and
-# after repair wb_ready's paths into them missed the port aim by 6.4 ps.
+# layout wb_ready's worst path at SS counts from a clock arrival of 347.4 ps
+# and its slice register captures at 281.6 ps (route-6: 366.0 and 311.6 ps),
+# and after repair wb_ready's paths into the slice missed the port aim by
+# 6.4 ps.
 global_route -start_incremental
 set block [ord::get_db_block]
 
