@@ -9,20 +9,21 @@ its clocks at its north edge. It is hardened flat in ASAP7 at 680 ps
 instances. Each must carry 2.0 Gsample/s for 8K at 120 frames per second,
 and an instance filters up to 5.3 Gsample/s (doc/plan.rst).
 
-This note covers the layout of run route-6 (runs/route-6.rst). It is built
+This note covers the layout of run route-7 (runs/route-7.rst) and its whole
+sign-off run with ``--record``, signoff-7 (runs/signoff-7.rst). It is built
 from the RTL in which every stream port is taken into a register at its
 pins (commits efe4663 and 285693c, runs/ports-1.rst) and in which
-``BANK_CUT`` and ``BANK_ABORT`` survive a reset of the other domain alone
-(commits 7edc73b, 5aa3f71 and cd22271). Run signoff-6 (runs/signoff-6.rst)
-is the whole sign-off run on it with ``--record``. Sign-off ended in
-SIGNOFF PASS (29 passed, with frozen, antenna, levels, faults and record
-not applicable), but ``make signoff`` failed, because the views' timing
-check failed in the same run (Hand-off views). The release run under the
-release bars has not been made, so release 1.1 (the layout of run route-5,
-runs/release-1.1.rst) remains the last release. Release 1.1 and release
-1.0 (route-4, runs/release-1.0.rst) are described in their runs. Against
-route-5 the ports changed as the next section says, every pin moved, the
-die is 0.216 um wider and 2.16 um taller, and the port timing differs.
+``BANK_CUT`` and ``BANK_ABORT`` survive a reset of either domain alone
+(commits 7edc73b, 5aa3f71, cd22271 and 96d5643), with the writeback ECO of
+commit 2639f4d in the flow. Sign-off ended in SIGNOFF PASS (29 passed, with
+frozen, antenna, levels, faults and record not applicable), all six
+read-back checks of the views passed, and ``make signoff`` ended with
+status 0. The release run under the release bars has not been
+made, so release 1.1 (the layout of run route-5, runs/release-1.1.rst)
+remains the last release. Release 1.1 and release 1.0 (route-4,
+runs/release-1.0.rst) are described in their runs. Against route-5 the
+ports changed as the next section says, every pin moved, the die is
+0.108 um wider and 2.16 um taller, and the port timing differs.
 
 What changed at the ports
 -------------------------
@@ -44,14 +45,14 @@ What changed at the ports
   L + 4 = 11 cycles with ``wb_ready`` high (doc/interface.rst). The filter
   latency and the cycles a superblock are unchanged.
 * The budgets of constraints/common.sdc are unchanged. Each interface's
-  worst port path at SS has at least 76.9 ps of setup slack in run
-  signoff-6, against 6.0 ps (``cdef_valid``) on route-5 (table in Port
-  timing).
+  worst port path at SS has at least 73.6 ps of setup slack in run
+  signoff-7 (``wb_ready``), against 6.0 ps (``cdef_valid``) on route-5
+  (table in Port timing).
 
 Every figure names its run. The tables of the outline, the pins, the port
 timing and the supply pins are generated from the committed views in
 views/ (the LEF abstract, the Liberty models at SS and FF and the SDC of
-each mode, all of route-6) by ``make integration-tables``. ``make
+each mode, all of route-7) by ``make integration-tables``. ``make
 views-check`` builds the same tables again from the views just built and
 fails if they differ from the committed ones (``views-check-note``, below).
 
@@ -66,29 +67,31 @@ Outline
    * - figure
      - value
    * - core
-     - 2.160 to 332.424 um by 2.160 to 209.520 um (330.264 x 207.360 um,
-       68,483.5 um2)
+     - 2.160 to 332.316 um by 2.160 to 209.520 um (330.156 x 207.360 um,
+       68,461.1 um2)
    * - standard cells
-     - 144,402 (23,512.1 um2), 67.1% of the core with the SRAMs
+     - 141,667 (23,259.4 um2), 66.8% of the core with the SRAMs
    * - SRAMs
      - two rows of eight, x 2.16 to 170.08 um, south row y 2.16 to 86.16 um,
        north row y 125.52 to 209.52 um
    * - band between the SRAM rows
      - y 86.16 to 125.52 um
    * - port slice regions
-     - west x 2.16 to 23.76 um and east x 310.82 to 332.42 um, both in the
+     - west x 2.16 to 23.76 um and east x 310.72 to 332.32 um, both in the
        band; the parameter port's along the north edge, x 172.08 to
-       332.42 um, y 187.92 to 209.52 um
+       332.32 um, y 187.92 to 209.52 um
 
-Figures of the layout of route-6, from its 6_final.def. The DEF lists
-889,654 components. We counted as standard cells every component except
-the 16 SRAMs, the 735,863 fillers (``FILLER*``) and the 9,373 taps and end
+Figures of the layout of route-7, from its 6_final.def. The DEF lists
+894,258 components. We counted as standard cells every component except
+the 16 SRAMs, the 743,202 fillers (``FILLER*``) and the 9,373 taps and end
 caps (both ``TAPCELL_ASAP7_75t_R``). Areas are the LEF sizes of the
 masters. The floorplan sizes the core from the synthesized cells and flops.
-Synthesis leaves 223 more registers than for route-5 (27,924 against
+Synthesis leaves 229 more registers than for route-5 (27,930 against
 27,701, the port slices and the bank-flag synchronizers), so the core is
-0.216 um wider and 2.16 um taller than route-5's, and the north SRAM row
-and the top of the band 2.16 um higher. Sign-off's limits
+0.108 um wider and 2.16 um taller than route-5's, and the north SRAM row
+and the top of the band 2.16 um higher. The core is two sites (0.108 um)
+narrower than route-6's, because the floorplan counted 7.4 um2 less cell
+area (17,742.7 um2 in its log). Sign-off's limits
 lock the die area to 70,000 to 71,600 um2, so a later run keeps the outline
 within about 1%.
 
@@ -117,55 +120,55 @@ bit's place must be taken from the LEF abstract (views/reedmace_lr.lef).
      - the band, y 86.16 to 125.52 um
    * - north
      - ``prm_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - x 172.08 to 330.42 um, east of the SRAM block
+     - x 172.08 to 330.32 um, east of the SRAM block
    * - south
      - ``scan_*``, ``test_mode``
-     - x 172.08 to 330.42 um
+     - x 172.08 to 330.32 um
 
 The regions come from flow/floorplan.tcl and flow/port_regions.tcl, which
 also keep every pin 5 um from the corners. The bounds are those of the
-layout of route-6 (its floorplan log). The views check of run signoff-6
-matched every pin of the LEF abstract to that layout's DEF by name, edge,
-layer and shape (runs/views-route-6/check_lef.txt).
+layout of route-7 (its floorplan log). The views check of route-7 matched
+every pin of the LEF abstract to that layout's DEF by name, edge, layer and
+shape (runs/views-route-7/check_lef.txt).
 
 West edge
 ~~~~~~~~~
 
 .. include:: integration/pins_west.rst
 
-In route-6 the pin placer put the 86 pins in the north 34.7 um of the
-band, from y 90.828 um up to 0.036 um below the north SRAM row.
+In route-7 the pin placer put the 86 pins in the north 19.1 um of the
+band, from y 106.384 um up to 0.036 um below the north SRAM row.
 
 East edge
 ~~~~~~~~~
 
 .. include:: integration/pins_east.rst
 
-In route-6 the 50 pins lie in the north 30.5 um of the band, from
-y 94.992 um, ``wb_ready`` at 123.564 um, ``wb_valid`` at 125.456 um and
-``wb_last`` at 125.484 um, north of the data and sideband pins.
+In route-7 the 50 pins span 38.1 um of the band, from its south edge at
+y 86.160 um to 124.236 um. The 47 data and sideband pins lie within
+y 86.160 to 88.716 um, and ``wb_ready`` (104.208 um), ``wb_valid``
+(121.068 um) and ``wb_last`` (124.236 um) stand apart to the north.
 
 North edge
 ~~~~~~~~~~
 
 .. include:: integration/pins_north.rst
 
-In route-6, 199 of the 215 pins lie within the 98.2 um from
-x 172.140 to 270.352 um, ``clk`` (x 180.492 um) and ``pclk`` (180.684 um)
-among them, and 88 of those (57 on M5, 31 on M7) within the first 12.2 um.
-Fourteen ``prm_data`` bits stand apart at x 301.068 to 305.424 um.
-``prm_data[127:121]`` and ``apb_paddr[1:0]`` are not read by the block.
-The pin placer put the first at the west end and the second at the east
-end.
+In route-7, 206 of the 215 pins lie within the 41.2 um from
+x 172.140 to 213.324 um, ``clk`` (x 193.808 um) and ``pclk`` (176.528 um)
+among them, and 149 of those (89 on M5, 60 on M7) within the first
+10.7 um, up to x 182.800 um where ``apb_pwdata`` ends. ``prm_data[127:121]``
+and ``apb_paddr[1:0]`` are not read by the block, and the pin placer put
+both at the east end.
 
 South edge
 ~~~~~~~~~~
 
 .. include:: integration/pins_south.rst
 
-``scan_in[7:3]`` are read by the block, although the pin placer left them
-at the east end of the region in route-6, about 156 um east of
-``scan_in[2:0]``.
+``scan_in[7:4]`` are read by the block, although the pin placer left them
+at the east end of the region in route-7, about 156 um east of
+``scan_in[3:0]``.
 
 Clocks and port budgets
 -----------------------
@@ -187,19 +190,19 @@ take as reference the register clock pin nearest that mean
 the port registers within 30 ps of the mean. A budget below is the delay
 outside the block, and the block keeps the rest of the period. The top must
 therefore balance its own port registers to the block's clock latency. The
-latency of the layout of route-6 is as follows:
+latency is as follows:
 
-* At the clock-tree stage, ``clk`` reached the block's registers in 352.5
-  to 378.3 ps with 25.9 ps of skew, and ``pclk`` in 164.8 to 168.1 ps with
-  3.2 ps of skew (its 4_cts.log).
-* Sign-off's checks of run signoff-6 gave a ``clk`` latency of 341.7 ps at
-  SS with 48.7 ps of skew, and the 361 port registers on ``clk`` within
-  18.3 ps of the mean arrival (11.4 ps at FF).
-* In the port timing of the views check of run signoff-6 (``cdef_valid``
-  in ``func``, netlist with SPEF, build/views/work of the route-6 build),
-  the reference register of the ``clk`` budgets is clocked 369.7 ps late
-  and 311.4 ps early after the edge at the ``clk`` pin at SS, and 225.7
-  and 193.2 ps at FF, with the 5% derate.
+* At the clock-tree stage of route-7, ``clk`` reached the block's
+  registers in 339.5 to 362.1 ps with 22.6 ps of skew, and ``pclk`` in
+  128.2 to 132.5 ps with 4.3 ps of skew (its 4_cts.log).
+* Sign-off's checks of run signoff-7 on route-7 gave a ``clk`` latency of
+  325.9 ps at SS with 38.7 ps of skew, and the 361 port registers on
+  ``clk`` within 10.8 ps of the mean arrival (11.8 ps at FF).
+* In the port timing of the views check of route-7 (``cdef_valid`` in
+  ``func``, netlist with SPEF, build/views/work of the route-7 build), the
+  reference register of the ``clk`` budgets is clocked 348.2 ps late and
+  299.0 ps early after the edge at the ``clk`` pin at SS, and 209.6 and
+  181.8 ps at FF, with the 5% derate.
 * The Liberty models give the clock tree of each clock pin without derate
   (table below).
 
@@ -286,7 +289,7 @@ tables, and the timer applies those only to a propagated clock.
 
 Maximum delay outside the block from constraints/common.sdc and the mode
 files (constraints/func.sdc, constraints/idle.sdc, constraints/shift.sdc),
-to which the layout of route-6 was closed. The minimum is 0 ps on every port
+to which the layout of route-7 was closed. The minimum is 0 ps on every port
 in every mode. Shift runs both clocks at 5 ns and keeps the absolute budgets
 of the streams, while the APB and scan budgets stay at 50% and 25% of the
 period. The raw resets have no outside budget and no hold check, and the
@@ -324,20 +327,59 @@ uncertainty, and only ``func`` is modelled.
 ``rst_n`` and ``presetn`` are timed as setup checks to their own clocks,
 and the ready outputs and ``wb_valid`` also have an arc from ``rst_n``,
 because they fall as soon as ``rst_n`` falls. ``scan_en`` and ``test_mode``
-are held at 0 by case analysis in ``func``, so they have no arcs. The views
-check of run signoff-6 compared the models' figures of ``cdef_valid`` and
-``wb_valid`` with the timer on the netlist and SPEF of route-6 and failed
-(runs/views-route-6/check_timing.txt, bound 5 ps). The setup of
-``cdef_valid`` in the model is 5.2 ps (SS) and 4.6 ps (FF) short of the
-timer, where route-5's were within 1.1 ps, and the SS figure is beyond the
-bound. The other six figures are within 1.3 ps. A top that times
-``cdef_valid`` from the model therefore sees up to 5.2 ps more setup slack
-than the block's own timer, against the 68 ps aim or more that the block
-keeps on these paths.
+are held at 0 by case analysis in ``func``, so they have no arcs.
 
-Worst slack of the port paths of each interface in run signoff-6, from
-sign-off's timing tables (``make port-slack``), against release 1.1 (route-5,
-run release-1.1), ``func``; ``idle`` gave the same figures:
+The views check of route-7 compared the models' figures of ``cdef_valid``
+and ``wb_valid`` with the timer on the netlist and SPEF of route-7 and
+passed, with all eight within 1.5 ps of the timer against the bound of
+5 ps (runs/views-route-7/check_timing.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - timer SS
+     - model SS
+     - timer FF
+     - model FF
+   * - ``cdef_valid`` setup
+     - -51.2
+     - -49.7
+     - -57.1
+     - -56.0
+   * - ``cdef_valid`` hold
+     - 200.2
+     - 199.3
+     - 155.0
+     - 154.4
+   * - ``wb_valid`` clock-to-output, max
+     - 601.8
+     - 603.3
+     - 361.0
+     - 362.4
+   * - ``wb_valid`` clock-to-output, min
+     - 475.4
+     - 476.3
+     - 279.1
+     - 280.3
+
+Figures in ps from the edge at the ``clk`` pin, for a falling edge at the
+port. The model's figure is its table as a top times it, with the ``func``
+SDC's cell derates and, for setup and hold, its clock uncertainty. The
+model asks 1.5 ps (SS) and 1.1 ps (FF) more setup at ``cdef_valid`` than
+the timer, and gives ``wb_valid`` 1.5 ps more maximum delay, so a top sees
+slightly less setup slack than the block's own timer. Before the check
+derates were divided out of the setup tables (commit 2c061cf), the models
+of route-6 asked less setup than the timer and failed the bound at SS. The
+hold at ``cdef_valid`` is 0.9 ps (SS) and 0.5 ps (FF) short of the
+timer's, and the minimum delay of ``wb_valid`` 0.9 ps and 1.2 ps long, so a
+top reads up to 1.2 ps more hold slack at these ports than the block's own
+timer.
+
+Worst slack of the port paths of each interface in run signoff-7, from
+sign-off's timing tables (``make port-slack``, which passed), against
+release 1.1 (route-5, run release-1.1), ``func``; ``idle`` gave the same
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -345,65 +387,67 @@ run release-1.1), ``func``; ``idle`` gave the same figures:
    * - ports
      - release 1.1 setup SS
      - release 1.1 hold FF
-     - signoff-6 setup SS
-     - signoff-6 hold FF
+     - signoff-7 setup SS
+     - signoff-7 hold FF
    * - ``cdef_`` inputs
      - +6.0
      - +15.9
-     - +80.7
-     - +16.2
+     - +74.8
+     - +14.1
    * - ``cdef_`` outputs
      - +103.7
      - +84.1
-     - +97.1
-     - +87.7
+     - +77.2
+     - +102.4
    * - ``bnd_`` inputs
      - +14.2
      - +16.9
-     - +77.8
-     - +16.5
+     - +74.9
+     - +20.4
    * - ``bnd_`` outputs
      - +111.3
      - +66.6
-     - +95.8
-     - +86.6
+     - +77.3
+     - +85.5
    * - ``prm_`` inputs
      - +33.1
      - +20.4
-     - +77.0
-     - +6.5
+     - +74.8
+     - +17.4
    * - ``prm_`` outputs
      - +80.5
      - +80.9
-     - +108.2
-     - +80.6
+     - +115.5
+     - +75.3
    * - ``wb_`` inputs
      - +29.8
      - +32.4
-     - +76.9
-     - +11.7
+     - +73.6
+     - +6.7
    * - ``wb_`` outputs
      - +107.7
      - +58.2
-     - +79.8
-     - +65.5
+     - +82.7
+     - +67.3
    * - ``apb_`` inputs
      - +4,107.6
      - +11.4
-     - +4,165.6
-     - +12.0
+     - +4,074.1
+     - +19.8
    * - ``apb_`` outputs
      - +4,795.9
      - +55.1
-     - +4,769.3
-     - +61.6
+     - +4,752.4
+     - +59.2
 
-Worst slack in ps. The worst setup paths of ``cdef_ready``, ``bnd_ready``
-and ``wb_valid`` start at the main reset synchronizer, whose output each
-ready and ``wb_valid`` keeps in one AND gate. That of ``prm_ready`` starts
-at its own register at SS and at the synchronizer at FF. The hold figures
-of the inputs at FF (+6.5 ps at ``prm_valid``) are what the flow's hold
-repair left after keeping the 68 ps aim on setup.
+Worst slack in ps. In run signoff-7 the worst setup paths of
+``cdef_ready``, ``bnd_ready`` and ``wb_valid`` start at the main reset
+synchronizer, whose output each ready and ``wb_valid`` keeps in one AND
+gate, and that of ``prm_ready`` at its own register. The hold figures of the inputs at FF are what the
+flow's hold repair left after keeping the 68 ps aim on setup. The least is
++6.7 ps at ``wb_ready``, into ``u_output.u_slice.word[45]``. The writeback
+ECO clocks the slice registers later (runs/route-7.rst), and before it the
+flow's timer put that path at 14.4 ps or more.
 
 Resets
 ------
@@ -449,8 +493,8 @@ periods, return every register, flag and error bit of both domains to its
 reset value. A reset is alone while the other reset's pin is high, also
 right after the other reset rose, and no reset alone clears ``BANK_CUT`` or
 ``BANK_ABORT``. In the four-state simulation of the routed
-netlist of route-6 no control output was unknown in any sample after the
-resets (run signoff-6, ``reset-four-state``).
+netlist of route-7 no control output was unknown in any sample after the
+resets (run signoff-7, ``reset-four-state``).
 
 Driver sequences
 ----------------
@@ -548,7 +592,7 @@ Latency and sideband
    * - filter latency
      - 7 cycles, window register to lane output register, in
        every mode (limit 15)
-     - RTL and routed netlist, run signoff-6 (``netlist-latency``)
+     - RTL and routed netlist, run signoff-7 (``netlist-latency``)
    * - CDEF transfer to writeback transfer
      - 11 cycles with ``wb_ready`` high (10 in release 1.1), when the
        window unit takes the transfer from the port slice at the next edge
@@ -556,7 +600,7 @@ Latency and sideband
    * - cycles a superblock, 4 x 2 tile
      - 1,621 mean, 1,763 at the corner superblock (budget
        1,689 mean)
-     - bench, run signoff-6
+     - bench, run signoff-7
 
 The sideband (``wb_mask[3:0]``, ``wb_plane[1:0]``, ``wb_eol``, ``wb_last``)
 travels with the samples through a delay line and is valid with
@@ -602,18 +646,19 @@ and south edges, so a top strap that joins one must run over the outline.
        channels, each in two pieces
 
 Widths and pitches from flow/settings.tcl, counts from the DEF of the layout
-of route-6.
+of route-7.
 The three extra ``VSS`` straps stand over the pin channels of the second,
 third and fourth SRAM pairs from the west (x 64.516, 107.156 and
 147.556 um), and each is broken across the band. flow/floorplan.tcl asks
 for no such straps. The power grid generator added them, because no
 ``VSS`` core strap lands on the rows of those channels. The core strap at
 x 61.065 um only touches the west end of the rows in the channel at
-x 61.56 to 68.58 um, and the floorplan log of route-6 shows its vias there
+x 61.56 to 68.58 um, and the floorplan log of route-7 shows its vias there
 removed and those rails cut off from ``VSS`` before the grid was built
-again, as in route-4, route-5 and ports-flow-2c. Each extra strap reaches
-the rails of its channel through its own stacks. The M9 straps reach the
-rails through stacks of at most two cuts across at a 0.114 um cut pitch.
+again, as in route-4, route-5, ports-flow-2c and route-6. Each extra strap
+reaches the rails of its channel through its own stacks. The M9 straps
+reach the rails through stacks of at most two cuts across at a 0.114 um
+cut pitch.
 
 .. list-table::
    :header-rows: 1
@@ -624,14 +669,14 @@ rails through stacks of at most two cuts across at a 0.114 um cut pitch.
      - left for the levels above
    * - ``VDD``
      - 3% (21 mV at 0.70 V)
-     - 1.64% (11.50 mV), estimate
-     - 1.36% (9.50 mV)
+     - 1.21% (8.5 mV), estimate
+     - 1.79% (12.5 mV)
    * - ``VSS``
      - 3% (21 mV at 0.70 V)
-     - 1.19% (8.30 mV), estimate
-     - 1.81% (12.70 mV)
+     - 1.18% (8.3 mV), estimate
+     - 1.82% (12.7 mV)
 
-Static drop from the M9 straps down at the workload's power, run signoff-6.
+Static drop from the M9 straps down at the workload's power, run signoff-7.
 The last column is the limit less the block's figure. The top's grid down
 to the block's M9 pins must stay within it.
 
@@ -642,11 +687,12 @@ to the block's M9 pins must stay within it.
      - value
      - run
    * - power at TT, workload
-     - 94.41 mW, 59.6 mW of it in the SRAMs' typical-only model (estimate)
-     - signoff-6
+     - 93.77 mW, 59.5 mW of it in the SRAMs' typical-only model (estimate)
+       and 6.9 mW in the clock
+     - signoff-7
    * - idle against full load, standard cells with the clock tree
-     - 1.487 mW against 77.863 mW (1.91%), TT, extracted wires
-     - signoff-6, ``idle-power``
+     - 1.370 mW against 76.682 mW (1.79%), TT, extracted wires
+     - signoff-7, ``idle-power``
 
 Layers and halo
 ---------------
@@ -673,9 +719,9 @@ check only requires every wire and pin to lie inside the die.
 
 **Recommendation.** Keep the top's cells 5 um from the outline on every
 side, with the top's rows cut and tapped at the halo as the block does at
-its SRAMs. The densest north pins of route-6, 88 in the 12.2 um from
-x 172.140 um, need about 2.7 um beyond the edge to turn and spread sideways
-(57 M5 wires at the M4 pitch of 0.048 um, 31 M7 wires at the M6 pitch of
+its SRAMs. The densest north pins of route-7, 149 in the 10.7 um from
+x 172.140 um, need about 4.3 um beyond the edge to turn and spread sideways
+(89 M5 wires at the M4 pitch of 0.048 um, 60 M7 wires at the M6 pitch of
 0.064 um), and 5 um matches the pin placer's corner keep-out. The top's
 global route around that group shows whether this is enough.
 
@@ -693,17 +739,17 @@ Test
    * - 0 to 6
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 4,183 to 4,186
-     - chains 1, 2, 3 and 5
+     - 4,182 to 4,186
+     - chains 0 and 3
    * - 7
      - ``pclk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 311
-     - yes
+     - 310
+     - no
 
-Layout of route-6, traced through the routed netlist from each ``scan_in``
-to its ``scan_out`` by the project's scripts of run signoff-6
-(``scan-shift``). All 29,599 scan flops are on a chain. An inverting chain
+Layout of route-7, traced through the routed netlist from each ``scan_in``
+to its ``scan_out`` by the project's scripts of run signoff-7
+(``scan-shift``). All 29,600 scan flops are on a chain. An inverting chain
 delivers at ``scan_out`` the complement of what entered at ``scan_in``,
 counting the flops' ``QN`` outputs and the inverters between them. The same
 run shifted all eight chains through 8,372 cycles at 5 ns with no bit lost.
@@ -732,10 +778,11 @@ The SRAM has a typical view alone, and these figures rest on it:
   typical SRAM numbers with a derate of 0.90 early and 1.10 late on cell
   delay and 1.10 on checks (constraints/common.sdc), and so does the
   Liberty of the block at SS and FF;
-* the worst setup paths at SS, TT and FF of run signoff-6 are SRAM reads
-  into registers of the window unit's issue stage (a stripe-store read into
-  ``win_pix`` at SS and TT, a luma-store read into ``tap_window`` at FF),
-  so their WNS is an estimate;
+* the worst setup path at SS of run signoff-7 is a stripe-store read into
+  an entry of the luma row store
+  (``u_window.u_luma_rows.g_slot[6].g_group[7].entry[1]``), and those at TT
+  and FF are reads of the same SRAM into the same store, so the setup WNS is
+  an estimate;
 * the SRAMs' power is taken as 1.5 mW each, so the block's power and the
   static drop are estimates.
 
@@ -747,31 +794,31 @@ The SRAM has a typical view alone, and these figures rest on it:
      - FF
      - TT
    * - setup WNS, func and idle (ps)
-     - +4.6, estimate
-     - +146.1, estimate
-     - +101.0, estimate
+     - +6.6, estimate
+     - +137.2, estimate
+     - +95.1, estimate
    * - hold WNS, func and idle (ps)
-     - +24.3
-     - +6.5
-     - +15.3
+     - +27.3
+     - +6.7
+     - +15.4
    * - setup WNS, shift at 5 ns (ps)
-     - +1,665.6
-     - +2,090.6
-     - +1,942.3
+     - +1,574.1
+     - +2,051.3
+     - +1,882.0
 
-Run signoff-6, sign-off's slack check on extracted parasitics of the layout
-of route-6. Hold in shift equals hold in func. The worst hold path at FF
-and TT runs from ``prm_valid`` into the ``prm_ready`` register of the
-parameter port; at SS it runs between registers inside the block. The
-stream ports' worst setup paths have at least 76.9 ps at SS (Port timing),
-where route-5's worst path of all, +6.0 ps, started at ``cdef_valid``.
+Run signoff-7, sign-off's slack check on extracted parasitics of the layout
+of route-7. Hold in shift equals hold in func. The worst hold
+path at FF and TT runs from ``wb_ready`` into the writeback slice register
+``u_output.u_slice.word[45]``. Every interface's worst port path has at
+least 73.6 ps of setup at SS (Port timing), where route-5's worst path of
+all, +6.0 ps, started at ``cdef_valid``.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views of the routed layout into
 build/views. The LEF abstract, the Liberty models and the SDC of the layout
-of route-6 are also committed in views/, and the generated tables of this
+of route-7 are also committed in views/, and the generated tables of this
 note are made from them.
 
 .. list-table::
@@ -784,13 +831,13 @@ note are made from them.
      - note
    * - GDS
      - ``reedmace_lr.gds``
-     - 275.4 MB
+     - 268.1 MB
      -
      - the merged layout, copied unchanged, with the SRAMs as cells of
        their outline and no layout
    * - netlist
      - ``reedmace_lr.v``
-     - 60.2 MB
+     - 60.3 MB
      -
      - the router's final netlist, with the filler and tap cells
    * - LEF abstract
@@ -801,7 +848,7 @@ note are made from them.
        supply pins on M8 and M9
    * - SPEF
      - ``reedmace_lr.SS.spef``, ``reedmace_lr.FF.spef``
-     - 216.9 MB each
+     - 207.2 MB each
      - SS and FF
      - for flat timing of the instances, both with the same wires
    * - Liberty
@@ -817,8 +864,8 @@ note are made from them.
      - ``func``, ``idle``, ``shift``
      - the block's own constraints, written flat
 
-Layout of route-6. Sizes as listed in the views' header excerpt
-(runs/views-route-6/views.txt).
+Layout of route-7. Sizes as listed in the views' header excerpt
+(runs/views-route-7/views.txt).
 
 ``make views`` copies the GDS and the netlist from the run, extracts the
 SPEF of each corner in a session with only that corner loaded, and writes
@@ -845,12 +892,10 @@ view back:
   figures vary by that much between builds, and everything else must match
   exactly.
 
-On the build of the layout of route-6 (run signoff-6, runs/views-route-6/)
-the first four passed and the timing check failed, on the setup of
-``cdef_valid`` at SS (5.2 ps against the 5 ps bound). The note check did
-not run, because make stopped at that failure. The models are written with
-every gate input timed by itself, as the cell tables give it
-(runs/views-2.rst).
+``make views-check`` passed all six on the build of the layout of route-7
+(runs/views-route-7/), the timing check with every figure within 1.5 ps
+(Port timing). The models are written with every gate input timed by
+itself, as the cell tables give it (runs/views-2.rst).
 
 ``make integration-tables`` writes the note's tables from views/, and each
 generated file says so in its first lines. After new views are committed,
@@ -879,7 +924,7 @@ The top must note the following when it uses the views:
 * The SS and FF SPEF hold the same wires, because the kit has one set of
   extraction rules, for one process corner. Only the cell libraries differ
   between the corners.
-* The netlist view includes the 735,863 filler and 9,373 tap and end-cap
+* The netlist view includes the 743,202 filler and 9,373 tap and end-cap
   cells, which have no signal pins. The top's tools must find those
   masters in the standard-cell libraries.
 
@@ -892,7 +937,7 @@ Checks left to integration
 
 * the routed clock latency and the pin places against the views of the
   layout that is integrated, if they are not the committed views of
-  route-6;
+  route-7;
 * drivers and loads at the pins against ``BUFx2_ASAP7_75t_R`` and 5 fF,
   with the block's ``set_driving_cell`` lines left out of the top's
   constraints;
@@ -902,8 +947,8 @@ Checks left to integration
   obstruct;
 * the top's drop down to the M9 pins, within the share left above;
 * capture and ``scan_en`` timing in the SoC's test constraints;
-* DRC over each instance, because run signoff-6 ran the deck on 150 of 748
-  windows and left 18 rules that stock blocks also break unjudged (80,502
+* DRC over each instance, because run signoff-7 ran the deck on 150 of 748
+  windows and left 18 rules that stock blocks also break unjudged (77,735
   markers);
 * LVS and DRC of the SRAMs, which are black boxes here;
 * the SRAM figures above, once a view at SS and FF exists.

@@ -8,13 +8,13 @@ copied. Commit 154b362 stopped holding 107 register bits that only ever hold a
 constant, the 103 points that sign-off's RTL comparison left to random runs in
 run signoff-3 among them (rtl-constants.rst). Commits efe4663 and 285693c
 register every stream port at its pins, because every worst setup path of
-signoff-4 starts at ``cdef_valid`` (ports-1.rst). Commits 7edc73b, 5aa3f71
-and cd22271 keep ``BANK_CUT`` and ``BANK_ABORT`` through a reset of the other
-domain alone, because the bench's reads after such a reset came out 0
-(route-6.rst). Any later change needs a reason from a report, a review or a
+signoff-4 starts at ``cdef_valid`` (ports-1.rst). Commits 7edc73b, 5aa3f71,
+cd22271 and 96d5643 keep ``BANK_CUT`` and ``BANK_ABORT`` through a reset of
+either domain alone, because the bench's reads after such resets came out 0
+(route-6.rst, route-7.rst). Any later change needs a reason from a report, a review or a
 failing test.
 
-``signoff.csv`` holds the main figures of run signoff-6, written by ``make
+``signoff.csv`` holds the main figures of run signoff-7, written by ``make
 signoff SIGNOFF_OPTIONS=--record`` (``signoff run ... -j 4 --record``);
 sign-off's record check holds later whole runs to it.
 
@@ -346,3 +346,25 @@ DRC the router's markers at the end. Area is the die.
      - 0
      - 334.584 x 211.680
      - signoff-6.rst
+   * - route-7, the RTL that keeps the bank-load reports through lone resets in either order, with the writeback ECO
+     - 96d5643, 2639f4d
+     - final
+     - +5.2 (flow, with the port aim)
+     - 0
+     - 
+     - +6.7
+     - 
+     - 0
+     - 334.476 x 211.680
+     - route-7.rst
+   * - signoff-7, whole sign-off run on the layout of route-7
+     - bcd513a
+     - whole sign-off run, ``--record``
+     - +6.6
+     - 0
+     - 
+     - +6.7 (at FF; +27.3 at SS)
+     - 
+     - 0
+     - 334.476 x 211.680
+     - signoff-7.rst
