@@ -286,10 +286,36 @@ Project scripts
    * - views and ``views-check``
      - all six read-back checks pass (runs/views-route-7/)
 
+Faults and CI
+-------------
+
+After this run, sign-off's fault check ran on this build from a copy of
+the configuration with ``release = false`` (``signoff run ... --only faults
+-j 4``, not committed), from 00:16 to 00:34. It caught 14 of 16 faults in
+1,062 s, ``views_liberty_delay_short`` among them, which signoff-6 could not
+judge. Two were not caught:
+
+* ``copy_loads_merged``: on route-7 the first copy of its register drove one
+  load, and ``make register-fanout`` still passed with 32 sinks at most.
+  The damage script now merges every copy (4 loads of 2 copies, commit
+  f44f648), and the check then fails at 47 sinks on a copy of route-7's
+  DEF. The whole fault check has not been run again with it.
+* ``reset_pin_open``: the script left pin A of ``OR3x1``
+  ``u_output.u_slice._1088_``, ahead of ``u_output.u_slice.g_flags.flags[1]``,
+  open, and ``make reset-four-state`` still passed with no control output
+  unknown. Why this layout's logic masks the open input was not analysed,
+  so the fault stays uncaught on route-7.
+
+The CI dry run of commit a7cf549 (a clean clone, an empty home folder)
+passed all eleven steps in 1,785 s while this run's last checks and then the
+fault check shared the machine, and its flow rebuilt route-7 with the same
+6_final.def SHA-256 (360a204b...).
+
 Not run
 -------
 
-* The release bars (``--release``), and with them the planted faults.
+* The release bars (``--release``), and with them the planted faults in a
+  whole run (the fault check alone is above).
 * The run was not made from a clean clone. The flow stages were built from
   the same flow files and matched by their content stamps, and ``rebuilt``
   compares the committed views with this build's.
